@@ -1,0 +1,503 @@
+wimble-chest specification
+==========================
+
+wimble-chest is the decision-directed channel tracker of a four-antenna V2X
+roadside modem. It receives the FFT output of all seven 10 MHz ITS channels
+(802.11p framing, 52 used subcarriers, 8 us symbols) on four antennas, combines
+each data symbol across the antennas with the channel estimates left by the
+previous symbol, and hands six 5-bit soft values per subcarrier to the decoder.
+The hard decisions of every symbol are then remodulated and turned into a new
+raw estimate for each antenna, which replaces the old estimate only if it
+reproduces the previous symbol's decisions. Accepted estimates are smoothed
+over five subcarriers and averaged with the previous symbol before they are
+written back.
+
+The block is one flat sky130hd partition clocked at 108 MHz (9.259 ns). It
+holds 13 SRAM macros and about 84,000 standard cells. Port and register tables
+are in the interface description (doc/interface.rst); this page describes the
+function, the number formats, the pipeline, and the physical plan.
+
+Normal operation
+----------------
+
+The FFT delivers one beat per subcarrier. A beat carries the complex sample of
+all four antennas, its channel (0 to 6), its logical subcarrier index (0 to 51,
+meaning subcarriers -26 to -1 and then +1 to +26) and its kind. A symbol of one
+channel arrives as 52 beats in ascending subcarrier order. Idle cycles may fall
+between the beats of a symbol, but no other beat. The seven channels each
+deliver one symbol every 8 us (864 cycles), so at full load 364 of every 864
+cycles carry a beat.
+
+Each channel starts untrained. A training symbol (the 802.11 long training
+symbol) trains the channel, and every data symbol after it is equalized with
+the estimates that its predecessor left. For each data beat the block emits
+one output beat with up to six soft values, exactly L cycles after the input
+beat was accepted (L = 9 with four lanes). Configuration beats set the
+modulation and soft-value scale of a channel and return a status word in
+their output slot.
+
+.. list-table:: Beat kinds and their output
+   :header-rows: 1
+
+   * - Input beat
+     - ``fft_kind``
+     - Output in its slot
+   * - Data
+     - 0
+     - Soft-value beat (``dec_kind`` = 0); all soft values 0 if the channel is untrained
+   * - Training
+     - 1
+     - None (bubble)
+   * - Configuration
+     - 2
+     - Status beat (``dec_kind`` = 1)
+   * - Reserved kind, channel 7, or an out-of-order beat that opens no symbol
+     - any
+     - None (bubble); an error bit is set
+
+Every accepted beat occupies one slot of the pipeline and one credit (see
+Back-pressure). A bubble travels to the output queue like any other beat and
+returns its credit there without being presented to the decoder.
+
+Beat order and protocol errors
+------------------------------
+
+The block tracks one open symbol at a time: its channel, its kind and the next
+expected subcarrier. A beat continues the open symbol if it has the same
+channel and kind and carries the expected subcarrier. Beat 51 closes the symbol
+normally. Any other beat while a symbol is open breaks the order. The break
+closes the open symbol, marks the open symbol's channel untrained and sets the
+order error bit. The breaking beat is then judged on its own:
+
+* a data or training beat of channels 0 to 6 with subcarrier 0 opens a new
+  symbol of its own channel;
+* a configuration beat of channels 0 to 6 is applied;
+* a beat with subcarrier other than 0 and no symbol open (an orphan) marks its
+  own channel untrained and sets the order error bit;
+* a beat of channel 7 or of the reserved kind sets the malformed bit; a
+  reserved-kind beat of channels 0 to 6 also marks its channel untrained.
+
+Orphans and malformed beats become bubbles. Subcarrier values 52 to 63 are
+never expected, so such a beat is always an orphan or a break. Breaking beats
+that are then applied keep their normal output: a data beat that opens a
+symbol produces soft values and a configuration beat produces its status word.
+
+An untrained channel gives soft values of 0 and writes no estimate until a
+training symbol of that channel closes normally. The beats of a data symbol
+carry the trained state that their channel had at acceptance, so the beats of
+a symbol that is broken part way still produce their soft values.
+
+Training
+--------
+
+A training symbol carries the long training sequence ``LTS(k)``, which is +1
+or -1 on each of the 52 subcarriers. In logical index order ``k`` = 0 to 51 it
+is::
+
+   +1 +1 -1 -1 +1 +1 -1 +1 -1 +1 +1 +1 +1 +1 +1 -1 -1 +1 +1 -1 +1 -1 +1 +1 +1 +1
+   +1 -1 -1 +1 +1 -1 +1 -1 +1 -1 -1 -1 -1 -1 +1 +1 -1 -1 +1 -1 +1 -1 +1 +1 +1 +1
+
+A training beat accepts its raw estimate unconditionally, with ``LTS(k)`` as
+its decision. The raw estimates of the symbol are smoothed over the
+five-subcarrier window but not averaged with the previous symbol, and they are
+written with the fixed write exponent 4, which holds a full-scale sample. The
+decision memory receives ``LTS(k)`` as a BPSK decision. When beat 51 of the
+training symbol is accepted the channel is marked trained, so the first data
+symbol after it is validated against the training symbol like any other.
+
+Number formats
+--------------
+
+All values are two's complement integers. The text below uses these helpers.
+
+``rnd(v, n)``
+   Round to nearest by shifting right: ``floor((v + 2^(n-1)) / 2^n)`` for
+   ``n`` > 0, and ``v`` for ``n`` = 0. Ties go up. This is the only rounding in
+   the block. Rounding rather than truncation keeps the estimates free of the
+   negative bias that a plain right shift adds to every quantization
+   (Aritmetica de punto fijo, section on rounding and truncation).
+``asr(v, n)``
+   Arithmetic shift right, ``floor(v / 2^n)``.
+``clamp(v, m)``
+   ``v`` limited to the symmetric range ``[-m, m]``.
+``bitlen(v)``
+   Number of bits of the non-negative ``v`` (``bitlen(0)`` = 0,
+   ``bitlen(1)`` = 1, ``bitlen(255)`` = 8).
+
+.. list-table:: Stored and transported formats
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Received sample ``Y`` (per antenna)
+     - I and Q, 12 bits each; ``fft_data[24a+11:24a]`` is I and ``fft_data[24a+23:24a+12]`` is Q of antenna ``a``
+   * - Estimate mantissa ``M``
+     - I and Q, 16 bits each, held in ``[-32767, 32767]``
+   * - Block exponent ``x``
+     - 4 bits, 0 to 15, per channel and antenna; the estimate is ``H = M * 2^-x`` in units of ``Y``
+   * - Smoothing values ``V`` and ``A``
+     - ``H * 2^12``, held in ``[-(2^27-1), 2^27-1]``
+   * - Soft value
+     - 5 bits, held in ``[-15, 15]``
+
+Each channel and antenna has a write exponent ``xw``, used by the symbol that
+is being written, and a read exponent ``xr``, which describes the words that
+the estimate memory holds for it. Each beat carries the read exponents that
+its channel had at acceptance.
+
+Constellations
+--------------
+
+Decisions are held as odd integer levels ``LI`` and ``LQ`` in ``{-7, ..., 7}``.
+The transmitted point is ``X = K * (LI + j LQ)`` with the 802.11 normalization
+``K``. BPSK uses ``LQ = 0``. The four pilots (``k`` = 5, 19, 32 and 46) are
+demapped and stored as BPSK whatever the channel's modulation. The modulation
+that a beat actually uses (BPSK for a pilot) is its effective modulation.
+
+.. list-table:: Modulation constants
+   :header-rows: 1
+
+   * - Modulation
+     - Code
+     - ``K``
+     - Soft values
+     - Threshold constant ``T``
+   * - BPSK
+     - 0
+     - 1
+     - 1
+     - 0 (not used)
+   * - QPSK
+     - 1
+     - 1/sqrt(2)
+     - 2
+     - 0 (not used)
+   * - 16-QAM
+     - 2
+     - 1/sqrt(10)
+     - 4
+     - 2591
+   * - 64-QAM
+     - 3
+     - 1/sqrt(42)
+     - 6
+     - 1264
+
+``T`` is ``2K`` with 12 fractional bits, rounded to nearest.
+
+The raw estimate divides by ``X``. Because ``X`` takes few values, the
+reciprocal ``R = 1 / (K * s)`` with ``s = LI^2 + LQ^2`` is a constant with 14
+fractional bits, rounded to nearest:
+
+.. list-table:: Reciprocal table ``R(mod, s)``
+   :header-rows: 1
+
+   * - Modulation
+     - ``s`` : ``R``
+   * - BPSK
+     - 1 : 16384
+   * - QPSK
+     - 2 : 11585
+   * - 16-QAM
+     - 2 : 25905, 10 : 5181, 18 : 2878
+   * - 64-QAM
+     - 2 : 53090, 10 : 10618, 18 : 5899, 26 : 4084, 34 : 3123, 50 : 2124,
+       58 : 1831, 74 : 1435, 98 : 1083
+
+Demapping
+---------
+
+Combination and validation both demap a complex sum ``z`` against a power
+measure ``Q``, with the thresholds scaled by ``Q`` instead of dividing ``z``
+by the power. With ``QT = Q * T``:
+
+* ``t1 = asr(QT, 12)``, ``t2 = asr(QT, 11)``, ``t3 = asr(3 * QT, 12)``;
+* for each component ``v`` (``zI`` then ``zQ``), ``a = |v|`` and the sign is
+  positive when ``v >= 0``;
+* the level is ``sign * m``, where ``m`` = 1 for BPSK and QPSK, ``m`` = 1 +
+  2 * [``a >= t1``] for 16-QAM, and ``m`` = 1 + 2 * ([``a >= t1``] + [``a >=
+  t2``] + [``a >= t3``]) for 64-QAM;
+* the soft-value distances ``d`` follow the 802.11 bit order, I bits first:
+
+.. list-table:: Distances per modulation
+   :header-rows: 1
+
+   * - Modulation
+     - ``d0`` ... ``d5``
+   * - BPSK
+     - ``zI``
+   * - QPSK
+     - ``zI``, ``zQ``
+   * - 16-QAM
+     - ``zI``, ``t1 - aI``, ``zQ``, ``t1 - aQ``
+   * - 64-QAM
+     - ``zI``, ``t2 - aI``, ``e(aI)``, ``zQ``, ``t2 - aQ``, ``e(aQ)``, where
+       ``e(a) = t3 - a`` if ``a >= t2`` and ``a - t1`` otherwise
+
+Combination and soft values
+---------------------------
+
+For a data beat of channel ``c`` and subcarrier ``k``, lane ``a`` takes the
+received sample ``Y_a``, the old estimate mantissa ``M_a`` read from the
+estimate memory, and the beat's read exponent ``x_a``. With ``xmin`` the
+smallest of the four read exponents:
+
+* ``uI_a = MI*YI + MQ*YQ`` and ``uQ_a = MI*YQ - MQ*YI`` (``conj(M) * Y``);
+* ``q_a = asr(MI^2 + MQ^2, 2*x_a - xmin)``;
+* ``z = sum over a of asr(u_a, x_a - xmin)`` (each component), and ``Q = sum
+  over a of q_a``.
+
+``z`` is the antenna sum in units of ``2^xmin``, and ``Q`` is the estimate
+power in the same units, so the demapping above finds the levels of
+``z / (power)`` without a divider. The hard decision is the pair of levels.
+
+The soft values are ``sb = clamp(rnd(db, xmin + S), 15)`` for ``b`` below the
+modulation's count, where ``S`` is the channel's soft-value shift (0 to 31).
+Soft value ``b`` goes to ``dec_soft[5b+4:5b]``, and unused soft values are 0.
+Pilots give one BPSK soft value. A beat whose channel was untrained at
+acceptance gives all soft values 0.
+
+Raw estimate and validation
+---------------------------
+
+The decisions go back to the lanes. For decision ``(LI, LQ)`` of effective
+modulation ``mod`` and each antenna:
+
+* ``gI = YI*LI + YQ*LQ`` and ``gQ = YQ*LI - YI*LQ`` (``Y * conj(L)``);
+* ``r = g * R(mod, LI^2 + LQ^2)`` for each component;
+* the validation estimate is ``Hv = clamp(rnd(r, 12), 32767)``, in units of
+  ``Y / 4``;
+* the smoothing input is ``Vraw = clamp(rnd(r, 2), 2^27 - 1)``.
+
+Validation recombines the previous symbol's received samples ``P_a`` (same
+channel and subcarrier) with ``Hv``: ``z' = sum of conj(Hv_a) * P_a`` and
+``Q' = sum of asr(|Hv_a|^2, 2)``. This is the combination rule with every
+exponent equal to 2. ``z'`` and ``Q'`` are demapped with the modulation that
+the previous symbol's decision memory word holds for that subcarrier. The raw
+estimate is accepted when the I level equals the stored I level and, for any
+modulation other than BPSK, the Q level equals the stored Q level. One accept
+bit serves all four antennas. Training beats are accepted unconditionally.
+
+Estimate update and smoothing
+-----------------------------
+
+Each antenna's smoothing unit turns its inputs into the common scale
+``H * 2^12``:
+
+* ``Vraw`` from the lane;
+* ``Vold = M * 2^(12 - xr)`` for ``xr <= 12`` and ``rnd(M, xr - 12)``
+  otherwise, from the old mantissa and the beat's read exponent.
+
+The update value of subcarrier ``j`` is ``U(j) = Vraw(j)`` if ``j`` was
+accepted and ``Vold(j)`` otherwise. The window of centre ``k`` covers the
+subcarriers ``j`` of the same symbol with ``|j - k| <= 2`` and ``0 <= j <=
+51``, so it has ``n`` = 3 entries at ``k`` = 0 and 51, 4 at ``k`` = 1 and 50,
+and 5 elsewhere. Logical indices 25 and 26 are neighbours. The window mean is
+``W = rnd(sum of U * Dn, 16)`` with ``D3 = 21845``, ``D4 = 16384`` and ``D5 =
+13107``.
+
+The new value of centre ``k`` is:
+
+* training: ``A = W``;
+* data, ``k`` accepted: ``A = rnd(W + Vold(k), 1)``, the mean of the window
+  and the previous symbol;
+* data, ``k`` rejected: ``A = Vold(k)``, so the old estimate stands and is only
+  rescaled to the new exponent.
+
+The mantissa written is ``M = clamp(rnd(A, 12 - xw), 32767)`` for ``xw <= 12``
+and ``clamp(A * 2^(xw - 12), 32767)`` otherwise. Neighbours that were rejected
+enter the window with their old estimate, so a faded subcarrier never pulls a
+new value out of its neighbours alone.
+
+Block exponents
+---------------
+
+The write exponent of a symbol is chosen once, when its subcarrier 0 reaches
+the final smoothing stage:
+
+* a training symbol uses ``xw = 4``;
+* a data symbol uses ``xw = clamp(26 - bitlen(peak), 0, 15)`` (negative values
+  become 0), where ``peak`` is the largest ``|AI|`` or ``|AQ|`` of the channel
+  and antenna's previous writing symbol.
+
+Because the smoothing unit handles beats strictly in order, the previous
+symbol's last value is in the peak register by then, whatever the spacing of
+the symbols. A data symbol directly behind training therefore uses the
+training symbol's peak, never an older packet's. The peak leaves one bit of
+headroom above the largest value, so the next symbol can grow by 6 dB before
+its mantissas saturate. Mantissas are held within ``[-32767, 32767]`` and the
+exponent moves by any amount from one symbol to the next (A New Approach for
+Block-Floating-Point Arithmetic, section 2.2: the scale follows the redundant
+sign bits of the whole block).
+
+When beat 51 of a writing symbol (training, or data of a trained channel) is
+accepted, the channel's read exponents take that symbol's write exponents. The
+next symbol's beats then read words of one exponent only. Symbols that write
+nothing (untrained data) leave both exponents alone.
+
+Configuration and status
+------------------------
+
+A configuration beat of channel ``c`` sets the channel's settings from
+``fft_data`` (see the interface description) for every beat accepted after it.
+Its output slot carries a status word, sampled when the configuration beat is
+accepted, so it reports every event of the beats ahead of it and none behind
+it. The sticky error bits are set when the offending beat is accepted. A
+configuration beat with its clear bit set clears them in the same cycle in
+which it samples them. If the same beat also sets an error bit (a
+configuration beat that breaks an open symbol), the set wins: the word shows
+the bits as they were before the beat, and the new error stays set for the
+next word.
+
+Back-pressure and latency
+-------------------------
+
+``fft_ready`` and ``dec_valid`` come from registers. A beat moves on either
+stream when valid and ready are both high at a rising edge. A beat accepted at
+rising edge ``t`` appears at the output register at edge ``t + L``, whenever
+the queue in front of the decoder is empty. L is 9 with four lanes and 10 with
+two.
+
+Every accepted beat takes a credit from a pool at the west edge. A soft-value
+or status beat returns its credit when the decoder takes it, and a bubble when
+it reaches the queue. The return travels back to the west edge through
+registers. The pool equals the full-rate round trip, so with ``dec_ready``
+held high the block accepts a beat in every cycle (every other cycle with two
+lanes). It is not larger, because a larger pool lets a decoder stall leave a
+backlog that never drains at full rate: with a pool of exactly the round trip,
+a stall of ``s`` cycles holds ``fft_ready`` low for ``s`` cycles once the
+pool runs dry, and beats accepted after that leave at ``t + L`` again. Beats
+that were already inside during the stall leave up to ``s`` cycles late. The
+queue holds 16 entries, more than the pool, so it never overflows.
+
+Reset
+-----
+
+The block has one clock domain, so its reset always acts on the whole block.
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. Reset empties the pipeline and the queue, refills the credit
+pool, marks every channel untrained, clears the sticky bits and returns every
+channel to its default settings (BPSK, soft-value shift 18). The memories keep
+their contents, which no trained channel reads before a training symbol has
+rewritten them. ``fft_ready`` and ``dec_valid`` stay low during reset and
+until two cycles after the synchronized release. Beats inside the pipeline when
+reset is asserted are lost. In test mode the synchronizer is bypassed, so scan
+controls reset directly.
+
+Memories
+--------
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Address
+     - Word
+     - Use
+   * - Symbol store A and B, per antenna
+     - 512x32
+     - ``{c, k}``
+     - ``{8'b0, YQ, YI}``
+     - Port 0 only. The current symbol is written to bank ``p(c)`` and the
+       previous one is read from the other bank, one access per macro and beat.
+   * - Estimate, per antenna
+     - 512x32
+     - ``{c, k}``
+     - ``{MQ, MI}``
+     - Port 1 reads the old estimate at acceptance; port 0 writes the new one
+       once its window closes.
+   * - Decisions
+     - 1024x8
+     - ``{bank, c, k}``
+     - ``{mod, Q index, I index}``
+     - Port 0 writes the current symbol's decisions in bank ``p(c)``; port 1
+       reads the previous symbol's from the other bank.
+
+The level index is ``(L + 7) / 2``; a BPSK decision stores Q index 0.
+``p(c)`` flips each time a symbol of channel ``c`` closes, normally or by a
+break. Idle ports are deselected (``csb`` high), and the symbol stores' port 1
+is tied off.
+
+The macros' read data leave the macro after the falling edge, about 3 ns
+later in the models. Each wrapper registers its read data at the next rising
+edge, beside the macro.
+
+A read and a write never meet on one address in one cycle, because the
+macro's result is undefined then. The symbol stores see one access per macro
+and cycle. The decision memory's write and read of one cycle are in different
+banks. The estimate memory's write of subcarrier ``k`` of channel ``c`` trails
+the acceptance of beat ``k + 2`` by a fixed D cycles, D < 28 (or follows beat
+51 by one or two cycles for ``k`` = 50 and 51), while the next read of that
+address comes with the channel's next symbol, at least 49 cycles after beat
+``k + 2``. A training symbol that breaks into a data symbol of its own channel
+reads ``{c, m}`` at the earliest 29 cycles after the broken symbol's beat
+``m + 2`` was accepted, which D < 28 keeps clear. An assertion in each memory
+wrapper checks the rule in every simulation.
+
+Pipeline
+--------
+
+The stage numbers count rising edges after acceptance at edge ``t``.
+
+.. list-table:: Forward path (four lanes)
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Work
+   * - t
+     - west input register
+     - beat captured; tags checked; addresses, bank and exponents selected
+   * - t+1
+     - every macro
+     - addresses latched; current sample written to the symbol store
+   * - t+2
+     - beside each macro
+     - read data registered
+   * - t+3, t+4
+     - lane
+     - ``conj(M) Y`` and ``|M|^2`` in two multiply stages
+   * - t+5
+     - centre
+     - lane products aligned to ``xmin`` and registered after the crossing
+   * - t+6
+     - centre
+     - antenna sums ``z`` and ``Q``
+   * - t+7
+     - centre
+     - ``QT``, ``3 QT`` and the magnitudes
+   * - t+8
+     - centre
+     - levels and distances; decisions leave for the lanes and the decision memory
+   * - t+9
+     - east output register
+     - soft values scaled, rounded and saturated on the way across
+       (the output register is the head of the queue)
+
+The return path carries as many stages as placement needs, because it is not
+on the latency bound. The decisions reach the lanes at t+9. The raw estimate
+is formed by t+12, the validation products by t+14, the validation sum and
+demapping reach the accept bit at t+18, and the smoothing units take the accept
+bit at t+19. The received samples and old estimates wait for it in delay
+registers. The window closes two beats later, and the estimate write follows
+within the D cycles given above.
+
+With two lanes each lane serves antennas ``l`` and ``l + 2`` on alternate
+cycles, ``fft_ready`` is high at most every other cycle, and both crossings
+take one more cycle.
+
+Clocks and test
+---------------
+
+One clock, ``clk``, runs the whole block: ``core_clk`` at 9.259 ns in the
+functional mode and ``scan_clk`` at 40 ns in the scan shift mode. The tree is
+rooted at the south edge below the centre column and reaches every register,
+clock gate and the 18 SRAM clock pins in use. Clock gates (the kit's
+``sdlclkp``, behind ``wc_clock_gate``) sit on the validation, update and
+smoothing stages and on the per-channel register banks, each enabled by the
+beat's valid bit. ``test_mode`` forces every gate on.
+
+Every flip-flop becomes a scan flop, and 16 chains are stitched by location
+after the first global placement. ``scan_en`` is buffered as a tree. The chains
+share one clock, so no lockup latches are needed.
