@@ -501,3 +501,28 @@ beat's valid bit. ``test_mode`` forces every gate on.
 Every flip-flop becomes a scan flop, and 16 chains are stitched by location
 after the first global placement. ``scan_en`` is buffered as a tree. The chains
 share one clock, so no lockup latches are needed.
+
+Metal-only respin A1
+--------------------
+
+A1 changes only the mcon, met1 to met4 and via1 to via3 masks, so both of its
+changes are built from spare cells that A0 already places, ties off and hangs
+on clock leaves and scan chains.
+
+The first change adds a condition to the accept bit: the previous estimate's
+antenna-summed power must exceed a fixed threshold, so a deep-faded
+subcarrier keeps its old estimate. The only registered measure of that power
+is ``Q`` at stage 6 of combine, twelve stages ahead of the accept register.
+A1 compares ``Q`` with the threshold at stage 7 and carries the one-bit result
+to the accept stage through spare flops. A0 therefore keeps a spare group of at
+least 16 flops with gates for a 34-bit constant comparison in the centre
+column, between combine and the accept register, in addition to the regular
+spare grid.
+
+The second change adds a sticky pilot-failure bit at status bit 9. It is set
+when the raw estimate of a pilot (5, 19, 32 or 46) of a data beat is
+rejected, at the accept stage. A clearing configuration beat reaches the
+accept stage long after its own status word has left, so the bit is sampled
+into the status word and cleared in the cycle in which combine forms the
+status beat (stage 8), and a set in that cycle wins. A failure found after the
+word was formed stays for the next word.

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it. Each row is a case that broke the plan, with its severity, the fix that
+the specification now carries, and the test or run that covers it. Rows 1 to
+10 come from the first review of the architecture and rows 11 to 15 from a
+second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A training symbol was validated against the previous packet's decisions
+       (or the memory contents left by reset) and averaged with the old
+       estimate, so a new packet never trained.
+     - serious
+     - Training accepts unconditionally, keeps the window, skips the time
+       average, writes with the fixed exponent 4 and stores the long training
+       sequence as its decisions.
+     - Bench runs ``training`` (after reset, then a second packet with an
+       unrelated response) and ``workload``, bit-exact against the model.
+   * - 2
+     - One exponent per channel and antenna: around a symbol boundary the
+       estimate memory holds words of two exponents for about 25 cycles, so
+       beats read words at twice or half their value.
+     - serious
+     - Each beat carries the read exponents of its acceptance. The read
+       exponent switches when beat 51 is accepted, and the write exponent is
+       chosen in beat order (row 12).
+     - Bench run ``exponent``: back-to-back symbols of one channel with steps
+       of +6, +12, -6 and -12 dB.
+   * - 3
+     - Pilots demapped with the data modulation: a 64-QAM pilot at +1 sits on a
+       threshold, so validation of pilots passes about half the time.
+     - moderate
+     - Pilots 5, 19, 32 and 46 are demapped and stored as BPSK.
+     - Bench run ``pilots`` (QPSK and 64-QAM symbols).
+   * - 4
+     - A credit pool equal to the 16-entry queue, against a round trip of
+       about 13 cycles: a 3-cycle decoder stall leaves a backlog that never
+       drains, and later beats leave at t+11 or t+12.
+     - serious
+     - The pool equals the full-rate round trip; beats inside during a stall
+       of s cycles may leave s cycles late and every later beat is on time.
+     - Bench run ``stalls`` (stalls of 1 to 5 cycles in a full-rate burst)
+       with the latency check on every beat.
+   * - 5
+     - A symbol cut short and followed by another channel's symbol marked the
+       healthy channel untrained and left the cut symbol open.
+     - serious
+     - A break closes the open symbol and marks its channel untrained; the
+       breaking beat is judged on its own.
+     - Bench run ``protocol``: dropped beats, a channel change mid-symbol,
+       channel 7, the reserved kind and an orphan.
+   * - 6
+     - The respin's pilot flag was cleared at the west edge but set at the
+       accept stage 18 cycles later, so an older failure set it again.
+     - moderate
+     - The flag is sampled and cleared where the status word is formed, with
+       set winning (row 14).
+     - Respin bench, a pilot failure in the last beats before a clear (not
+       built yet).
+   * - 7
+     - Macro rows flush with the die edge left outer-edge pins reachable only
+       from outside the die.
+     - serious
+     - At least 15 um between every macro and the die edge.
+     - Floorplan check script in CI; sign-off macros and routing.
+   * - 8
+     - Rotated 512x32 macros put their met4 supply bars east to west, parallel
+       to the met5 straps, so most macro power had no assured path.
+     - serious
+     - Macros stay R0 or MX in three rows with two full-width logic bands.
+     - Sign-off grid and ir; the floorplan check holds orientation.
+   * - 9
+     - The first floorplan packed the logic into one 334 um spine (81% at the
+       start of placement) with about 460 crossing wires on 491 met3 tracks.
+     - serious
+     - Lane logic sits in the two bands beside its macros; about 210 wires
+       cross lane 1's bands against about 650 tracks.
+     - First placement and global route, recorded in runs/ with per-region
+       utilization and the congestion map.
+   * - 10
+     - A 140 um spare grid missed the ends of the narrow channels: 13 to 18%
+       of the standard-cell area lay beyond 100 um of a spare.
+     - serious
+     - Spares are placed from the real standard-cell area; coverage is
+       measured on the placed design.
+     - Spare coverage script on every placed layout, seen to fail with one
+       spare kind removed.
+   * - 11
+     - A rejected subcarrier was still windowed and averaged, so a deep fade of
+       0.02 between neighbours of 1.0 was written as 0.41, and the next symbol
+       used an estimate 20 times too large.
+     - serious
+     - A rejected centre writes its old estimate, rescaled to the new
+       exponent; rejected neighbours enter the window with their old estimate.
+     - Bench run ``fade`` and the model's unit test of the update rule.
+   * - 12
+     - A data symbol right behind training took its write exponent from the
+       previous, weak packet, because the training writes were not complete,
+       and its estimates saturated.
+     - serious
+     - The write exponent is chosen when subcarrier 0 reaches the final
+       smoothing stage, from the peak of the channel's previous writing
+       symbol, which the in-order smoothing unit has finished by then.
+     - Bench run ``back_to_back`` (weak packet, training, then data with no
+       gap).
+   * - 13
+     - The respin's power threshold has no registered power measure aligned
+       with the accept bit, and the spares were not sized for the comparator
+       and the delay it needs.
+     - moderate
+     - The respin compares the summed estimate power at stage 7 of combine
+       and carries one bit to the accept stage through spare flops; the spare
+       groups beside combine and the accept register are sized for it before
+       the base layers freeze.
+     - Trial of both respin changes on the placed A0 database (not built yet).
+   * - 14
+     - A pilot failure found at the accept stage after a clearing
+       configuration beat had passed the status stage was cleared without
+       being reported.
+     - moderate
+     - The pilot flag is sampled and cleared in the cycle in which the status
+       word is formed, and a set in that cycle wins, so a late failure stays
+       for the next word.
+     - Respin bench (not built yet); the rule is in the specification.
+   * - 15
+     - Accepted beats that give no output (malformed, orphan, training) could
+       use up the credits and hang the input.
+     - serious
+     - Every kind of beat has a stated output; a bubble travels to the queue
+       and returns its credit there.
+     - Bench run ``protocol`` with more malformed beats than the pool holds.
