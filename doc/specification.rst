@@ -82,8 +82,8 @@ never expected, so such a beat is always an orphan or a break. Breaking beats
 that are then applied keep their normal output: a data beat that opens a
 symbol produces soft values and a configuration beat produces its status word.
 
-An untrained channel gives soft values of 0 and writes no estimate until a
-training symbol of that channel closes normally. The beats of a data symbol
+An untrained channel gives soft values of 0, and its data symbols write no
+estimate, until a training symbol of that channel closes normally. The beats of a data symbol
 carry the trained state that their channel had at acceptance, so the beats of
 a symbol that is broken part way still produce their soft values.
 
@@ -316,8 +316,7 @@ The write exponent of a symbol is chosen once, when its subcarrier 0 reaches
 the final smoothing stage:
 
 * a training symbol uses ``xw = 4``;
-* a data symbol uses ``xw = clamp(26 - bitlen(peak), 0, 15)`` (negative values
-  become 0), where ``peak`` is the largest ``|AI|`` or ``|AQ|`` of the channel
+* a data symbol uses ``xw = min(max(26 - bitlen(peak), 0), 15)``, where ``peak`` is the largest ``|AI|`` or ``|AQ|`` of the channel
   and antenna's previous writing symbol.
 
 Because the smoothing unit handles beats strictly in order, the previous
