@@ -1,0 +1,131 @@
+// Output queue at the east edge. Its head is the output register, so a beat
+// that finds the queue empty is offered in the cycle after it arrives, and the
+// other 15 entries form a ring behind it. Every beat returns its credit to the
+// scheduler, a soft-value or status beat when the decoder takes it and a
+// bubble as it reaches the queue.
+module wc_out_queue (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        out_valid,
+  input  logic        out_bubble,
+  input  logic [29:0] out_soft,
+  input  logic [2:0]  out_channel,
+  input  logic [5:0]  out_subcarrier,
+  input  logic        out_kind,
+
+  output logic        credit_return,
+
+  output logic        dec_valid,
+  input  logic        dec_ready,
+  output logic [29:0] dec_soft,
+  output logic [2:0]  dec_channel,
+  output logic [5:0]  dec_subcarrier,
+  output logic        dec_kind
+);
+
+  localparam int DEPTH = 15;
+
+  typedef struct packed {
+    logic [29:0] soft_values;
+    logic [2:0]  channel;
+    logic [5:0]  subcarrier;
+    logic        kind;
+  } entry_t;
+
+  entry_t incoming;
+  logic   arrives;
+  logic   departs;
+  logic   head_free;
+
+  assign incoming = '{soft_values: out_soft, channel: out_channel, subcarrier: out_subcarrier, kind: out_kind};
+  assign arrives = out_valid && !out_bubble;
+  assign departs = dec_valid && dec_ready;
+  assign head_free = !dec_valid || departs;
+
+  // ring behind the head
+  entry_t     ring [DEPTH];
+  logic [3:0] read_pointer;
+  logic [3:0] write_pointer;
+  logic [3:0] stored;
+  logic       pop;
+  logic       push;
+
+  assign pop = head_free && stored != 4'd0;
+  assign push = arrives && !(head_free && stored == 4'd0);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (pop) begin
+        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+      end
+      if (push) begin
+        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+      end
+      stored <= stored + 4'(push) - 4'(pop);
+      assert (!(push && !pop && stored == 4'(DEPTH)))
+        else $error("%m: output queue overflow");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      ring[write_pointer] <= incoming;
+    end
+  end
+
+  // head, the output register
+  entry_t head;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      dec_valid <= 1'b0;
+      head <= '0;
+    end else if (head_free) begin
+      if (pop) begin
+        dec_valid <= 1'b1;
+        head <= ring[read_pointer];
+      end else if (arrives) begin
+        dec_valid <= 1'b1;
+        head <= incoming;
+      end else begin
+        dec_valid <= 1'b0;
+        head <= '0;
+      end
+    end
+  end
+
+  assign dec_soft = head.soft_values;
+  assign dec_channel = head.channel;
+  assign dec_subcarrier = head.subcarrier;
+  assign dec_kind = head.kind;
+
+  // credit return, one per cycle
+  // A bubble returns its credit one cycle after it reaches the queue, as a
+  // beat does that the decoder takes at once, so the returns of a stream at
+  // full rate never meet. Returns that do meet after a stall wait in a count.
+  logic       bubble_arrived;
+  logic [3:0] pending;
+  logic [3:0] pending_next;
+  logic       return_next;
+
+  assign pending_next = pending + 4'(departs) + 4'(bubble_arrived);
+  assign return_next = pending_next != 4'd0;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bubble_arrived <= 1'b0;
+      pending <= '0;
+      credit_return <= 1'b0;
+    end else begin
+      bubble_arrived <= out_valid && out_bubble;
+      pending <= pending_next - 4'(return_next);
+      credit_return <= return_next;
+    end
+  end
+
+endmodule
