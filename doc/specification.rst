@@ -404,7 +404,8 @@ Memories
      - 512x32
      - ``{c, k}``
      - ``{MQ, MI}``
-     - Port 1 reads the old estimate at acceptance; port 0 writes the new one
+     - Port 1 reads the old estimate at acceptance of a data beat of a trained
+       channel; port 0 writes the new one
        once its window closes.
    * - Decisions
      - 1024x8
@@ -424,14 +425,17 @@ edge, beside the macro.
 
 A read and a write never meet on one address in one cycle, because the
 macro's result is undefined then. The symbol stores see one access per macro
-and cycle. The decision memory's write and read of one cycle are in different
-banks. The estimate memory's write of subcarrier ``k`` of channel ``c`` trails
-the acceptance of beat ``k + 2`` by a fixed D cycles, D < 28 (or follows beat
-51 by one or two cycles for ``k`` = 50 and 51), while the next read of that
-address comes with the channel's next symbol, at least 49 cycles after beat
-``k + 2``. A training symbol that breaks into a data symbol of its own channel
-reads ``{c, m}`` at the earliest 29 cycles after the broken symbol's beat
-``m + 2`` was accepted, which D < 28 keeps clear. An assertion in each memory
+and cycle. The decision memory is read in the cycle in which the same beat's
+decision is written, at the same address with the bank bit inverted, so the
+two never meet. The estimate memory's write of subcarrier ``k`` of channel
+``c`` trails the acceptance of beat ``k + 2`` by a fixed D cycles (D = 26 with
+four lanes, 28 with two, and one or two cycles after beat 51 for ``k`` = 50
+and 51). The next read of that address comes with the channel's next symbol,
+at least 49 beats after beat ``k + 2``. Only data beats of trained channels
+read the estimate memory, because they alone use the old estimate. A symbol
+that breaks into a writing symbol of its own channel therefore reads nothing,
+since the break has marked the channel untrained, and the broken symbol's last
+writes cannot meet a read. An assertion in each memory
 wrapper checks the rule in every simulation.
 
 Pipeline
