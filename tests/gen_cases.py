@@ -2,18 +2,24 @@
 """Stimulus and expected output of every wimble-chest testbench run."""
 
 import argparse
+import bisect
 import cmath
 import filecmp
 import math
 import random
 import sys
 import tempfile
+from collections import Counter, defaultdict
 from pathlib import Path
+from typing import NamedTuple
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from wimble_model import Beat, Model, pack_samples  # noqa: E402
+from wimble_model import (  # noqa: E402
+    THRESHOLD, VALIDATION_EXPONENTS, Beat, Model, combine, decode_decision, demap, pack_samples, raw_estimate,
+    validate,
+)
 
 DATA, TRAINING, CONFIG, RESERVED = 0, 1, 2, 3
 BPSK, QPSK, QAM16, QAM64 = 0, 1, 2, 3
@@ -96,10 +102,97 @@ def decision(output, modulation):
             component_level(modulation, softs[half:2 * half]))
 
 
+# demapper thresholds
+
+FORWARD, VALIDATION = 0, 1
+STAGE_NAMES = ("combination", "validation")
+MODULATION_NAMES = ("BPSK", "QPSK", "16-QAM", "64-QAM")
+THRESHOLD_LEVELS = {QAM16: (1,), QAM64: (1, 2, 3)}
+
+# t1, t2 and t3 are Q * T * numerator / denominator, rounded down
+THRESHOLD_FRACTION = {1: (1, 4096), 2: (1, 2048), 3: (3, 4096)}
+
+# offsets from the threshold, with the rounding ties of small soft-value shifts among them
+FORWARD_OFFSETS = (0, -1, 1, -2, 2, -4, 4, -5, 7, -8, 8, -9, 12, -31, 33, -64, 64)
+VALIDATION_OFFSETS = (0, -1, 1, -3, 3)
+
+# Per antenna, both components of the sample move by up to this much. The wider
+# reach is tried when an antenna without estimate or with coarse mantissas leaves
+# no exact sum within the narrow one.
+NUDGE_REACHES = (3, 6)
+# candidates of a validation target tried before it waits for a later symbol
+VALIDATION_TRIES = 200
+
+
+def nudges(reach):
+    steps = range(-reach, reach + 1)
+    return sorted(((di, dq) for di in steps for dq in steps), key=lambda nudge: (abs(nudge[0]) + abs(nudge[1]), nudge))
+
+
+class Target(NamedTuple):
+    """One component of a demapped sum placed at offset from threshold t1, t2 or t3 (level 1, 2 or 3)."""
+    stage: int
+    modulation: int
+    level: int
+    component: int
+    sign: int
+    offset: int
+    side: int = 0
+
+    def stored(self):
+        """Level that the previous symbol must store for a validation target, next to the threshold."""
+        return self.sign * (2 * self.level + self.side)
+
+    def reached(self):
+        """Level that demapping gives at the target's offset."""
+        return self.sign * (2 * self.level + (1 if self.offset >= 0 else -1))
+
+    def describe(self):
+        return (f"{STAGE_NAMES[self.stage]} {MODULATION_NAMES[self.modulation]} t{self.level} "
+                f"{'IQ'[self.component]} {'+-'[self.sign < 0]} offset {self.offset}")
+
+
+def threshold(power, modulation, level):
+    numerator, denominator = THRESHOLD_FRACTION[level]
+    return power * numerator * THRESHOLD[modulation] // denominator
+
+
+def to_sample(value):
+    return quantize(value.real), quantize(value.imag)
+
+
+def search(base, part, low, high):
+    """Samples near base whose per-antenna parts sum into (low, high], nearest nudges of antennas 2 and 3 first.
+
+    We meet in the middle, so a sum that no single nudge reaches is still found
+    exactly: the sums of antennas 0 and 1 are sorted and the rest is looked up.
+    """
+    for reach in NUDGE_REACHES:
+        yield from search_within(base, part, low, high, reach)
+
+
+def search_within(base, part, low, high, reach):
+    tables = []
+    for a, (yi, yq) in enumerate(base):
+        samples = [(yi + di, yq + dq) for di, dq in nudges(reach)]
+        tables.append({sample: part(a, sample) for sample in samples
+                       if all(-SAMPLE_MAX - 1 <= v <= SAMPLE_MAX for v in sample)})
+
+    pairs = sorted((v0 + v1, s0, s1) for s0, v0 in tables[0].items() for s1, v1 in tables[1].items())
+    sums = [pair[0] for pair in pairs]
+    for s2, v2 in tables[2].items():
+        for s3, v3 in tables[3].items():
+            rest = v2 + v3
+            first = bisect.bisect_right(sums, low - rest)
+            last = bisect.bisect_right(sums, high - rest)
+            for _, s0, s1 in pairs[first:last]:
+                yield [s0, s1, s2, s3]
+
+
 class Link:
     """Multipath channel from one transmitter to the four antennas."""
 
-    def __init__(self, rng, level_db=0.0, snr_db=30.0, taps=3, doppler=0.02):
+    def __init__(self, rng, level_db=0.0, snr_db=30.0, taps=3, doppler=0.02, antenna_db=(0, 0, 0, 0)):
         self.rng = rng
         self.snr_db = snr_db
         self.paths = []
@@ -124,10 +217,16 @@ class Link:
         peak = max(abs(self.response(a, k)) for a in range(ANTENNAS) for k in range(SUBCARRIERS))
         self.full = 0.9 * SAMPLE_MAX / (peak * 7 * math.sqrt(2) * SCALE[QAM64])
         self.set_level(level_db)
+        self.set_antennas(antenna_db)
 
     def set_level(self, level_db):
         self.level_db = level_db
         self.amplitude = self.full * 10 ** (level_db / 20)
+
+    def set_antennas(self, antenna_db):
+        """Level of each antenna against the link level, noise included, as behind its own gain control."""
+        self.antenna_db = tuple(antenna_db)
+        self.gain = [10 ** (level / 20) for level in antenna_db]
 
     def response(self, antenna, k):
         f = frequency(k)
@@ -138,18 +237,14 @@ class Link:
             for path in paths:
                 path[1] *= path[2]
 
-    def power(self):
-        """Expected sum over antennas of |H|^2 in sample units."""
-        return ANTENNAS * self.amplitude ** 2
-
     def samples(self, k, point, fade=1.0):
         li, lq, modulation = point
         x = SCALE[modulation] * complex(li, lq)
         sigma = self.amplitude * 10 ** (-self.snr_db / 20) / math.sqrt(2)
         values = []
-        for antenna in range(ANTENNAS):
-            y = self.amplitude * fade * self.response(antenna, k) * x
-            y += complex(self.rng.gauss(0, sigma), self.rng.gauss(0, sigma))
+        for antenna, gain in enumerate(self.gain):
+            y = self.amplitude * gain * fade * self.response(antenna, k) * x
+            y += complex(self.rng.gauss(0, sigma * gain), self.rng.gauss(0, sigma * gain))
             values.append((quantize(y.real), quantize(y.imag)))
         return pack_samples(values)
 
@@ -161,7 +256,7 @@ def quantize(v):
 def shift_for(link, modulation, level_db=None):
     """Soft-value shift that puts a typical distance near 6."""
     amplitude = link.full * 10 ** ((link.level_db if level_db is None else level_db) / 20)
-    unit = ANTENNAS * amplitude ** 2 * SCALE[modulation] / 6
+    unit = sum(gain * gain for gain in link.gain) * amplitude ** 2 * SCALE[modulation] / 6
     return max(0, min(31, round(math.log2(unit))))
 
 
@@ -213,6 +308,14 @@ class Run:
         self.modulation = [BPSK] * 8
         self.shift = [DEFAULT_SHIFT] * 8
 
+        # coverage, for the run's own checks and the report
+        self.write_exponents = defaultdict(set)
+        self.read_exponents = Counter()
+        self.placed = Counter()
+        self.placed_softs = Counter()
+        self.placed_spreads = Counter()
+        self.notes = []
+
     def check(self, condition, message):
         require(condition, f"{self.name}: {message}")
 
@@ -226,9 +329,19 @@ class Run:
     def beat(self, kind, channel, subcarrier, data, gap=0, stall=0, flags=0):
         index = len(self.stim)
         self.stim.append((OP_BEAT, flags, gap, stall, kind, channel, subcarrier, data))
-        outputs = self.model.step(Beat(kind, channel, subcarrier, data))
+        model = self.model
+        exponents = tuple(model.read_exponent[channel])
+        outputs = model.step(Beat(kind, channel, subcarrier, data))
         for out in outputs:
             self.expect.append((EXPECT_OUTPUT, index, out.kind, out.channel, out.subcarrier, out.soft))
+
+        # exponents that a data beat of a trained channel reads, and those that a data symbol writes
+        if kind == DATA and outputs and model.trained[channel]:
+            self.read_exponents[exponents] += 1
+        symbol = model.symbol
+        if symbol is not None and symbol.kind == DATA and symbol.writing and symbol.expected == 1:
+            for a in range(ANTENNAS):
+                self.write_exponents[channel, a].add(model.write_exponent[channel][a])
         return outputs[0] if outputs else None
 
     def reset(self, cycles=3, gap=0):
@@ -291,15 +404,145 @@ class Run:
         link.evolve()
         return sent
 
-    def period(self, links, kind=DATA, gap=0, stalls=None, flags=True):
+    def period(self, links, kind=DATA, gap=0, stalls=None, flags=True, fades=None):
         """One symbol of every channel back to back; returns the symbols by channel."""
         sent = {}
         for channel in range(CHANNELS):
             first = FLAG_PERIOD_START if flags and channel == 0 else 0
             last = FLAG_PERIOD_END if flags and channel == CHANNELS - 1 else 0
             sent[channel] = self.symbol(links[channel], channel, kind, gap=gap if channel == 0 else 0,
-                                        stalls=(stalls or {}).get(channel), first_flags=first, last_flags=last)
+                                        stalls=(stalls or {}).get(channel), fades=(fades or {}).get(channel),
+                                        first_flags=first, last_flags=last)
         return sent
+
+    # beats placed on the demapper thresholds
+
+    def forward_sample(self, channel, k, target):
+        """Samples of beat k whose antenna sum z lands at the target's offset from its threshold."""
+        model = self.model
+        modulation = model.modulation[channel]
+        self.check(modulation == target.modulation and k not in PILOTS, f"{target.describe()} on the wrong beat")
+        mantissas = [model.estimate[channel][a][k] for a in range(ANTENNAS)]
+        exponents = list(model.read_exponent[channel])
+        xmin = min(exponents)
+        limit = threshold(combine([(0, 0)] * ANTENNAS, mantissas, exponents)[2], modulation, target.level)
+        goal = limit + target.offset
+
+        def part(a, sample):
+            (mi, mq), (yi, yq) = mantissas[a], sample
+            u = mi * yi + mq * yq if target.component == 0 else mi * yq - mq * yi
+            return target.sign * (u >> (exponents[a] - xmin))
+
+        # The estimates times this ratio put the component on the threshold and the other one
+        # on a level centre. Smaller levels are tried when the samples would clip.
+        edge = target.sign * 2 * target.level * SCALE[modulation]
+        levels = LEVELS[modulation]
+        for other in [self.rng.choice(levels)] + sorted(levels, key=abs):
+            ratio = complex(edge, other * SCALE[modulation])
+            if target.component == 1:
+                ratio = complex(ratio.imag, ratio.real)
+            base = [to_sample(complex(mi, mq) * 2.0 ** -x * ratio) for (mi, mq), x in zip(mantissas, exponents)]
+            if max(abs(v) for sample in base for v in sample) > SAMPLE_MAX - max(NUDGE_REACHES):
+                continue
+            for samples in search(base, part, goal - 1, goal):
+                zi, zq, power, _ = combine(samples, mantissas, exponents)
+                li, lq, distances = demap(zi, zq, power, modulation)
+                z, level = (zi, zq)[target.component], (li, lq)[target.component]
+                self.check(target.sign * z - threshold(power, modulation, target.level) == target.offset
+                           and level == target.reached() and abs(target.offset) in [abs(d) for d in distances],
+                           f"channel {channel} beat {k}: the model does not put {target.describe()} where searched")
+                return pack_samples(samples), (li, lq), None
+        return None
+
+    def validation_sample(self, channel, k, target):
+        """Samples of beat k that keep their decision and put the validation sum z' at the target's offset."""
+        model = self.model
+        modulation = model.modulation[channel]
+        bank = model.bank[channel]
+        previous = model.samples[1 - bank][channel][k]
+        word = model.decisions[1 - bank][channel][k]
+        stored, stored_i, stored_q = decode_decision(word)
+        stored_levels = (stored_i, stored_q)
+        if stored != target.modulation or stored_levels[target.component] != target.stored() or k in PILOTS:
+            return None
+        mantissas = [model.estimate[channel][a][k] for a in range(ANTENNAS)]
+        exponents = list(model.read_exponent[channel])
+
+        # the decision is an innermost point, whose region leaves room to scale and turn the sample
+        li = self.rng.choice((-1, 1))
+        lq = 0 if modulation == BPSK else self.rng.choice((-1, 1))
+        point = complex(li, lq) * SCALE[modulation]
+        start = [to_sample(complex(mi, mq) * 2.0 ** -x * point) for (mi, mq), x in zip(mantissas, exponents)]
+
+        # Multiplying the sample by rho multiplies Hv by rho, so z' / Q' moves as 1 / rho.
+        # We take the rho that puts z' / Q' on the threshold and at the stored level centre.
+        validation, _ = raw_estimate(start, li, lq, modulation)
+        zi, zq, power, _ = combine(previous, validation, VALIDATION_EXPONENTS)
+        if power == 0:
+            return None
+        edge = target.sign * 2 * target.level * SCALE[stored]
+        other = stored_levels[1 - target.component] * SCALE[stored]
+        wanted = complex(edge, other) if target.component == 0 else complex(other, edge)
+        rho = complex(zi, zq) / power / wanted
+        base = [to_sample(complex(yi, yq) * rho) for yi, yq in start]
+
+        numerator, denominator = THRESHOLD_FRACTION[target.level]
+
+        def part(a, sample):
+            (hi, hq), = raw_estimate([sample], li, lq, modulation)[0]
+            pi, pq = previous[a]
+            z = hi * pi + hq * pq if target.component == 0 else hi * pq - hq * pi
+            return denominator * target.sign * z - numerator * THRESHOLD[stored] * ((hi * hi + hq * hq) >> 2)
+
+        low = denominator * (target.offset - 1)
+        for tries, samples in enumerate(search(base, part, low, low + denominator)):
+            if tries == VALIDATION_TRIES:
+                break
+            fi, fq, fpower, _ = combine(samples, mantissas, exponents)
+            if demap(fi, fq, fpower, modulation)[:2] != (li, lq):
+                continue
+            validation, _ = raw_estimate(samples, li, lq, modulation)
+            zi, zq, power, _ = combine(previous, validation, VALIDATION_EXPONENTS)
+            levels = demap(zi, zq, power, stored)[:2]
+            if levels[1 - target.component] != stored_levels[1 - target.component]:
+                continue
+            z = (zi, zq)[target.component]
+            accept = validate(validation, previous, word)
+            self.check(target.sign * z - threshold(power, stored, target.level) == target.offset
+                       and levels[target.component] == target.reached()
+                       and accept == (target.reached() == target.stored()),
+                       f"channel {channel} beat {k}: the model does not put {target.describe()} where searched")
+            return pack_samples(samples), (li, lq), accept
+        return None
+
+    def placed_symbol(self, link, channel, targets):
+        """Data symbol with some beats placed on thresholds; returns the targets that could not be placed."""
+        points = random_points(self.rng, self.modulation[channel])
+        missed = []
+        for k in range(SUBCARRIERS):
+            target = targets.get(k)
+            placed = None
+            if target is not None:
+                sample = self.forward_sample if target.stage == FORWARD else self.validation_sample
+                placed = sample(channel, k, target)
+                if placed is None:
+                    missed.append(target)
+            if placed is None:
+                self.beat(DATA, channel, k, link.samples(k, points[k]))
+                continue
+
+            data, levels, accept = placed
+            exponents = self.model.read_exponent[channel]
+            self.placed_spreads[max(exponents) - min(exponents)] += 1
+            out = self.beat(DATA, channel, k, data)
+            self.check(self.model.last_decision[1:] == levels and (accept is None or self.model.last_accept == accept),
+                       f"channel {channel} beat {k}: {target.describe()} decided or validated otherwise than searched")
+            self.placed[target, self.model.last_accept] += 1
+            if target.stage == FORWARD and self.model.trained[channel]:
+                for value in soft_values(out)[:SOFT_COUNT[target.modulation]]:
+                    self.placed_softs[min(abs(value), 15)] += 1
+        link.evolve()
+        return missed
 
     # output files
 
@@ -326,35 +569,186 @@ def train_all(run, links, modulations):
     run.period(links, TRAINING, flags=False)
 
 
+def threshold_targets(stage, offsets, sides=(0,)):
+    """Every threshold of 16-QAM and 64-QAM, in I and Q, of both signs, at each offset."""
+    return [Target(stage, modulation, level, component, sign, offset, side)
+            for modulation in (QAM16, QAM64) for level in THRESHOLD_LEVELS[modulation]
+            for component in (0, 1) for sign in (1, -1) for offset in offsets for side in sides]
+
+
+def place_targets(run, lanes, forward, validation, shifts):
+    """Groups of training, a symbol that stores the levels validation needs, a placed symbol and two more."""
+    rng = run.rng
+    forward, validation = list(forward), list(validation)
+    rng.shuffle(forward)
+    rng.shuffle(validation)
+    data_subcarriers = [k for k in range(SUBCARRIERS) if k not in PILOTS]
+    group = 0
+    while forward or validation:
+        run.check(group < 60, f"{len(forward) + len(validation)} targets still not placed")
+        channel, link = lanes[group % len(lanes)]
+        stored = validation[0].modulation if validation else rng.choice((QAM16, QAM64))
+        # every third group decides the validation beats in any modulation, QPSK included
+        if group % 3 == 2 or not forward:
+            current = rng.choice((QPSK, QAM16, QAM64))
+        else:
+            current = forward[0].modulation
+
+        # half the beats for validation, the rest for combination
+        positions = rng.sample(data_subcarriers, len(data_subcarriers))
+        targets = {}
+        for pending, modulation, room in ((validation, stored, 24), (forward, current, len(data_subcarriers))):
+            chosen = [t for t in pending if t.modulation == modulation][:min(room, len(positions))]
+            for target in chosen:
+                pending.remove(target)
+                targets[positions.pop()] = target
+
+        points = random_points(rng, stored)
+        for k, target in targets.items():
+            if target.stage == VALIDATION:
+                levels = [target.stored(), rng.choice(LEVELS[stored])]
+                if target.component == 1:
+                    levels.reverse()
+                points[k] = (*levels, stored)
+        run.configure(channel, stored, shift_for(link, stored))
+        run.symbol(link, channel, TRAINING)
+        run.symbol(link, channel, points=points)
+
+        shift = shifts[group % len(shifts)]
+        run.configure(channel, current, shift_for(link, current) if shift is None else shift)
+        for target in run.placed_symbol(link, channel, targets):
+            (forward if target.stage == FORWARD else validation).append(target)
+        follow_placed(run, link, channel)
+        group += 1
+    return group
+
+
+def follow_placed(run, link, channel):
+    """Two data symbols behind a placed one, so that its decisions and accepts reach soft values.
+
+    The first reads the estimates that the accepts chose, and the second reads
+    the estimates that the first symbol's validation against the stored decisions chose.
+    """
+    for _ in range(2):
+        run.symbol(link, channel)
+
+
+def placed_report(run, stage):
+    """Counts of the placed beats of one stage, by threshold, with accepts and rejects."""
+    lines = []
+    for modulation in (QAM16, QAM64):
+        for level in THRESHOLD_LEVELS[modulation]:
+            hits = [(target, accept, count) for (target, accept), count in run.placed.items()
+                    if target.stage == stage and target.modulation == modulation and target.level == level]
+            if not hits:
+                continue
+            total = sum(count for _, _, count in hits)
+            on = sum(count for target, _, count in hits if target.offset == 0)
+            below = sum(count for target, _, count in hits if target.offset == -1)
+            accepts = sum(count for _, accept, count in hits if accept)
+            offsets = sorted({target.offset for target, _, _ in hits})
+            kinds = len({(target.component, target.sign) for target, _, _ in hits})
+            lines.append(f"{STAGE_NAMES[stage]} {MODULATION_NAMES[modulation]} t{level}: {total} beats "
+                         f"({on} on, {below} one below, offsets {offsets[0]} to {offsets[-1]}, "
+                         f"{kinds} of 4 component and sign pairs), {accepts} accepted, {total - accepts} rejected")
+    return lines
+
+
 # runs
 
-def workload():
-    """All channels at full load, training and then 20 periods of mixed data."""
-    run = Run("workload", 1, header=HEADER_FIGURES)
-    levels = (0, -3, -8, -14, -5, -20, -10)
-    links = [Link(run.rng, level, snr_db=32) for level in levels]
-    first = (QAM64, QAM16, QPSK, BPSK, QAM64, QPSK, QAM16)
-    second = (QAM16, QAM64, QAM16, QPSK, QPSK, BPSK, QAM64)
+# modulation, link level and antenna levels in dB of the first two packets on each channel,
+# and the step from the second packet to the third, which keeps the links
+FIRST_PACKETS = (
+    (QAM64, -1, (0, -6, -18, -30)),
+    (QAM16, -30, (6, 0, -6, -24)),
+    (QPSK, 6, (0, -6, -12, -30)),
+    (BPSK, -14, (-30, -12, 0, 6)),
+    (QAM64, -5, (0, -30, -3, -12)),
+    (QPSK, -20, (0, 6, -30, -12)),
+    (QAM16, -10, (0, -30, 6, -12)),
+)
+SECOND_PACKETS = (
+    (QAM16, -20, (6, -6, 0, -12)),
+    (QAM64, -4, (-3, 0, -30, -12)),
+    (QAM16, -12, (-18, 6, -12, -6)),
+    (QPSK, 3, (0, -24, -27, -30)),
+    (QPSK, 4, (-24, 0, -12, -24)),
+    (BPSK, 6, (-12, -30, 0, -6)),
+    (QAM64, -25, (6, -6, -24, 0)),
+)
+LEVEL_STEPS = (9, -9, 9, -9, -9, -9, 9)
+# two subcarriers of each channel whose raw estimate is spoilt once in the first packet
+UPSET = {channel: (3 + 6 * channel, 27 + 3 * channel) for channel in range(CHANNELS)}
+UPSET_PERIOD = 5
+# BPSK and QPSK validation accepts whatever fade the upset sample has, because its
+# decision turns with it. We turn the subcarrier by this many degrees one way in the
+# symbol ahead and the other way in the upset one, so the stored decision no longer fits.
+UPSET_TURN = {BPSK: 60, QPSK: 30}
 
-    train_all(run, links, first)
-    gap = PERIOD - CHANNELS - CHANNELS * SUBCARRIERS
+
+def upsets(period, packets):
+    """Fades of the upset subcarriers in this period, by channel."""
+    fades = {}
+    for channel, (modulation, _, _) in enumerate(packets):
+        turn = UPSET_TURN.get(modulation)
+        if turn is not None and period in (UPSET_PERIOD - 1, UPSET_PERIOD):
+            factor = cmath.exp(1j * math.radians(turn if period < UPSET_PERIOD else -turn))
+        elif turn is None and period == UPSET_PERIOD:
+            factor = 0.005
+        else:
+            continue
+        fades[channel] = {k: factor for k in UPSET[channel]}
+    return fades
+
+
+def workload():
+    """All channels at full load and unequal levels, with three packets of data on each."""
+    run = Run("workload", 1, header=HEADER_FIGURES)
+    gap = 0
     wrong = total = 0
+    rejected = Counter()
     for period in range(20):
-        if period == 10:
-            for channel in range(CHANNELS):
-                run.configure(channel, second[channel], shift_for(links[channel], second[channel]),
+        # new packets at periods 0, 10 and 15, the last one on the same links at a new level
+        if period in (0, 10, 15):
+            if period == 15:
+                for link, step in zip(links, LEVEL_STEPS):
+                    link.set_level(link.level_db + step)
+            else:
+                packets = FIRST_PACKETS if period == 0 else SECOND_PACKETS
+                links = [Link(run.rng, level, snr_db=32, antenna_db=antennas) for _, level, antennas in packets]
+            # one step finer than usual, so that weak subcarriers of unequal antennas still show their decision
+            for channel, (modulation, _, _) in enumerate(packets):
+                run.configure(channel, modulation, shift_for(links[channel], modulation) - 1,
                               gap=gap if channel == 0 else 0)
-            gap = 0
-        sent = run.period(links, DATA, gap=gap)
-        gap = PERIOD - CHANNELS * SUBCARRIERS - (CHANNELS if period == 10 else 0)
-        for symbol in sent.values():
-            wrong += len(symbol.wrong())
-            total += SUBCARRIERS
+            run.period(links, TRAINING, flags=False)
+            gap = PERIOD - CHANNELS - CHANNELS * SUBCARRIERS
+
+        fades = upsets(period, packets) if period < 10 else {}
+        sent = run.period(links, DATA, gap=gap, fades=fades)
+        gap = PERIOD - CHANNELS * SUBCARRIERS
+        for channel, symbol in sent.items():
+            clear = [k for k in range(SUBCARRIERS) if k not in fades.get(channel, {})]
+            wrong += len(symbol.wrong(clear))
+            total += len(clear)
+            accepts = symbol.accepts
+            rejected[channel] += sum(1 for k in range(1, SUBCARRIERS - 1)
+                                     if not accepts[k] and accepts[k - 1] and accepts[k + 1])
 
     peak = max(max(abs(i), abs(q)) for record in run.stim if record[0] == OP_BEAT and record[4] == DATA
                for i, q in unpack(record[7]))
     run.check(peak >= 1500, f"largest sample {peak} does not use the 12 bits")
     run.check(wrong <= total // 100, f"{wrong} of {total} decisions wrong")
+    run.check(all(rejected[channel] for channel in range(CHANNELS)),
+              f"rejects between accepts by channel {dict(rejected)}, none on some channel")
+
+    # at least two write exponents other than the training's on every channel and antenna
+    for channel in range(CHANNELS):
+        exponents = [sorted(run.write_exponents[channel, a]) for a in range(ANTENNAS)]
+        for a, seen in enumerate(exponents):
+            run.check(len(set(seen) - {4}) >= 2, f"channel {channel} antenna {a} writes only exponents {seen}")
+        run.notes.append(f"channel {channel} write exponents by antenna: {exponents}")
+    run.notes.append(f"{wrong} of {total} decisions wrong, rejects between accepts by channel "
+                     + ", ".join(f"{channel}: {rejected[channel]}" for channel in range(CHANNELS)))
     return run
 
 
@@ -388,8 +782,23 @@ def training():
     return run
 
 
+# antenna levels in dB, each antenna the strongest and the weakest in turn
+IMBALANCE = (
+    (6, -24, -6, -12),
+    (-12, 6, -24, -6),
+    (-6, -12, 6, -24),
+    (-24, -6, -12, 6),
+    (6, -18, -54, -30),
+    (-30, 6, -18, -54),
+    (-54, -30, 6, -18),
+    (-18, -54, -30, 6),
+    (6, -36, -42, -62),
+    (-12, -61, 6, -45),
+)
+
+
 def exponent():
-    """Back-to-back symbols of one channel with level steps of +6, +12, -6 and -12 dB."""
+    """Level steps of +6, +12, -6 and -12 dB between symbols, then antennas far apart in level."""
     run = Run("exponent", 3)
     channel = 2
     link = Link(run.rng, -18, snr_db=30, doppler=0.01)
@@ -411,6 +820,53 @@ def exponent():
     run.check(rises and falls, f"read exponents do not move both ways: {seen}")
     run.check(saturated, "the +12 dB step saturated no mantissa")
     run.status(channel, expect_trained=1 << channel, order=0, malformed=0)
+
+    # antenna imbalance on channel 5, with beats placed on thresholds at soft-value shift 0
+    # so that one unit of misalignment in any lane changes a soft value
+    channel = 5
+    live = set()
+    for antennas in IMBALANCE:
+        # flat links, because one dominant antenna leaves no diversity in its own fades
+        link = Link(run.rng, -6, snr_db=32, taps=1, doppler=0.01, antenna_db=antennas)
+        run.configure(channel, QAM16, shift_for(link, QAM16))
+        run.symbol(link, channel, TRAINING)
+        for _ in range(2):
+            run.decided(run.symbol(link, channel), f"wrong decisions with antenna levels {antennas}")
+            for a in range(ANTENNAS):
+                if any(run.model.estimate[channel][a][k] != (0, 0) for k in range(SUBCARRIERS)):
+                    live.add(run.model.read_exponent[channel][a])
+        run.configure(channel, QAM64, 0)
+        targets = {}
+        for k in range(SUBCARRIERS):
+            if k not in PILOTS:
+                targets[k] = Target(FORWARD, QAM64, run.rng.choice((1, 2, 3)), run.rng.randrange(2),
+                                    run.rng.choice((1, -1)), run.rng.choice(FORWARD_OFFSETS))
+        missed = run.placed_symbol(link, channel, targets)
+        run.check(not missed, f"{len(missed)} beats not placed with antenna levels {antennas}")
+        follow_placed(run, link, channel)
+    run.status(channel, expect_trained=1 << 2 | 1 << channel, order=0, malformed=0)
+
+    # each antenna the strongest and the weakest by 4 or more, with shifts of bits 2 and 3
+    unequal = [x for x in run.read_exponents if max(x) - min(x) >= 4]
+    for a in range(ANTENNAS):
+        strongest = any(x[a] < min(x[:a] + x[a + 1:]) for x in unequal)
+        weakest = any(x[a] > max(x[:a] + x[a + 1:]) for x in unequal)
+        shifts = {x[a] - min(x) for x in unequal}
+        run.check(strongest and weakest, f"antenna {a} is not both the strongest and the weakest")
+        run.check(any(v & 4 for v in shifts) and any(v & 8 for v in shifts),
+                  f"antenna {a} aligns only by {sorted(shifts)}")
+        powers = {2 * x[a] - min(x) for x in unequal}
+        run.notes.append(f"antenna {a}: aligned by {sorted(shifts)}, power by {sorted(powers)}")
+    beats = sum(count for x, count in run.read_exponents.items() if max(x) - min(x) >= 4)
+    run.notes.append(f"{beats} data beats read exponents 4 or more apart, largest spread "
+                     f"{max(max(x) - min(x) for x in unequal)}")
+    written = set().union(*run.write_exponents.values())
+    run.check(set(range(12, 16)) <= live, f"exponents {sorted(live)} with estimates miss some of 12 to 15")
+    run.notes.append(f"write exponents of data symbols: {sorted(written)}, with estimates: {sorted(live)}")
+    run.notes += placed_report(run, FORWARD)
+    spreads = run.placed_spreads
+    run.notes.append("placed beats by spread of read exponents: "
+                     + ", ".join(f"{spread}: {spreads[spread]}" for spread in sorted(spreads)))
     return run
 
 
@@ -531,6 +987,10 @@ def protocol():
     return run
 
 
+# from BPSK through every ordered pair of modulations
+MODULATION_TOUR = (QPSK, QAM16, QAM64, BPSK, QAM16, QPSK, QAM64, QAM16, BPSK, QAM64, QPSK, BPSK)
+
+
 def config():
     """Modulation and shift changes between symbols, status words and their clear."""
     run = Run("config", 6)
@@ -542,12 +1002,22 @@ def config():
         run.symbol(links[channel], channel, TRAINING)
     run.status(0, expect_trained=0xF, order=0, malformed=0)
 
-    # modulation steps on channel 1, settings applied in flight
-    for modulation in (QPSK, QAM16, QAM64, BPSK, QAM64, QPSK):
+    # every change of modulation on channel 1, settings applied in flight, and validation
+    # of the first symbol after a change against decisions stored in the old modulation
+    changes = set()
+    previous = run.modulation[1]
+    for modulation in MODULATION_TOUR:
         run.configure(1, modulation, shift_for(links[1], modulation))
-        for _ in range(2):
+        for number in range(2):
             symbol = run.symbol(links[1], 1)
             run.decided(symbol, f"channel 1 decided wrongly in modulation {modulation}")
+            if number == 0:
+                accepted = sum(1 for accept in symbol.accepts.values() if accept)
+                run.check(accepted >= 40, f"only {accepted} subcarriers accepted after a change to {modulation}")
+                changes.add((previous, modulation))
+        previous = modulation
+    run.check(len(changes) == 12, f"modulation changes {sorted(changes)} miss some of the 12")
+    run.notes.append(f"channel 1 changed modulation {len(MODULATION_TOUR)} times, {len(changes)} different changes")
 
     # shift steps on channel 2, down to saturation and up to silence
     run.configure(2, QAM16, shift_for(links[2], QAM16))
@@ -594,11 +1064,31 @@ def config():
     run.status(0, expect_trained=TRAINED_ALL, order=0, malformed=1, clear=True)
     for symbol in run.period(links, DATA, flags=False).values():
         run.decided(symbol, f"channel {symbol.channel} decided wrongly at the end")
+
+    # shift extremes on a strong and a weak channel, where the rounding shift xmin + S is
+    # smallest and largest
+    for channel, link in ((5, Link(run.rng, 0, snr_db=32, antenna_db=(6, 0, 0, -6))),
+                          (6, Link(run.rng, -48, snr_db=30, antenna_db=(0, -6, -12, 0)))):
+        run.configure(channel, QPSK, shift_for(link, QPSK))
+        run.symbol(link, channel, TRAINING)
+        run.decided(run.symbol(link, channel), f"channel {channel} decided wrongly ahead of the shift extremes")
+        xmin = min(run.model.read_exponent[channel])
+        for shift in (0, 31, 0, 31):
+            run.configure(channel, QPSK, shift)
+            symbol = run.symbol(link, channel)
+            softs = {v for o in symbol.outputs.values() for v in soft_values(o)[:SOFT_COUNT[QPSK]]}
+            if shift == 0:
+                run.check({15, -15} <= softs, f"shift 0 on channel {channel} did not saturate both ways")
+            else:
+                run.check(softs == {0}, f"shift 31 on channel {channel} left soft values {sorted(softs)}")
+        run.configure(channel, QPSK, shift_for(link, QPSK))
+        run.decided(run.symbol(link, channel), f"channel {channel} decided wrongly after the shift extremes")
+        run.notes.append(f"channel {channel} at {link.level_db} dB: shifts 0 and 31 with xmin {xmin}")
     return run
 
 
 def pilots():
-    """QPSK, 16-QAM and 64-QAM symbols, with pilots demapped as BPSK."""
+    """Demapping: pilots as BPSK, and beats placed on the thresholds of combination and validation."""
     run = Run("pilots", 7)
     setup = ((QPSK, -2), (QAM64, -1), (QAM16, -6), (QAM64, -9))
     links = [Link(run.rng, level, snr_db=34) for _, level in setup]
@@ -613,6 +1103,29 @@ def pilots():
             for k in PILOTS:
                 softs = soft_values(symbol.outputs[k])
                 run.check(softs[0] != 0 and not any(softs[1:]), f"pilot {k} is not one BPSK soft value")
+
+    # thresholds, on a balanced channel and on one with unequal antennas
+    lanes = ((4, Link(run.rng, -3, snr_db=40, doppler=0.01)),
+             (6, Link(run.rng, -10, snr_db=40, doppler=0.01, antenna_db=(0, -6, 3, -15))))
+    forward = threshold_targets(FORWARD, FORWARD_OFFSETS)
+    validation = threshold_targets(VALIDATION, VALIDATION_OFFSETS, sides=(-1, 1))
+    groups = place_targets(run, lanes, forward, validation, shifts=(0, 2, None, 1))
+
+    # every target in place, and validation both ways at each threshold
+    for target in forward + validation:
+        run.check(any(placed == target for placed, _ in run.placed), f"{target.describe()} was not placed")
+    for modulation in (QAM16, QAM64):
+        for level in THRESHOLD_LEVELS[modulation]:
+            outcomes = {accept for target, accept in run.placed
+                        if target.stage == VALIDATION and target.modulation == modulation and target.level == level}
+            run.check(outcomes == {False, True}, f"validation at {MODULATION_NAMES[modulation]} t{level} "
+                      f"gave only {outcomes}")
+    softs = run.placed_softs
+    run.check(softs[0] and sum(softs[v] for v in range(1, 8)), "no small soft values near the thresholds")
+    run.notes.append(f"{groups} groups of placed beats on channels 4 and 6")
+    run.notes += placed_report(run, FORWARD) + placed_report(run, VALIDATION)
+    run.notes.append("soft values of placed combination beats by magnitude: "
+                     + ", ".join(f"{v}: {softs[v]}" for v in sorted(softs)))
     return run
 
 
@@ -805,6 +1318,8 @@ def generate(folder, names, verbose):
         if verbose:
             outputs = sum(1 for e in run.expect if e[0] == EXPECT_OUTPUT)
             print(f"{name}: {len(run.stim) - 1} records, {outputs} outputs")
+            for note in run.notes:
+                print(f"  {note}")
 
 
 def main():
