@@ -1,0 +1,107 @@
+# wimble_chest: synthesis and layout
+#
+# Each stage reruns only when the content of its inputs changes: a stage's sum file holds the
+# sha256 of every input and setting, and is rewritten only when that text changes.
+
+include tools/tools.mk
+
+# A stage that fails leaves no output that a later run could take for done.
+.DELETE_ON_ERROR:
+
+LANES ?= 4
+PDK_ROOT ?= /opt/pdk
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow$(if $(filter-out 4,$(LANES)),_lanes$(LANES))
+SUMS := $(FLOW_DIR)/sums
+NETLIST := $(SYNTH_DIR)/wimble_chest$(if $(filter-out 4,$(LANES)),_lanes$(LANES)).v
+VIEWS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram).lib $(FLOW_DIR)/views/$(sram).lef)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(VIEWS) tools/tools.mk $(wildcard tools/hooks/*.tcl)
+
+export FLOW_BUILD := $(FLOW_DIR)
+export NETLIST
+export PDK_ROOT
+
+.PHONY: all flow synth synth-units floorplan place cts route finish check-floorplan check-floorplan-bad clean bench model signoff ci FORCE
+all: flow
+flow: finish
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/scan_swap.odb
+place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+finish: $(FLOW_DIR)/finish.odb
+
+# $(call sum_rule,stage,inputs,settings)
+define sum_rule
+$(SUMS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run-time SRAM views
+# The Liberty copy drops the 0.04 ns pin slew limits, and the LEF copy gives every input
+# pin a gate area, so that antenna repair protects the nets into the macros.
+$(FLOW_DIR)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/^ *max_transition *:/d' $< > $@
+
+$(FLOW_DIR)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '/^ *PIN /{pin=1} /^ *END /{pin=0} {print} pin && /DIRECTION INPUT ;/{print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
+
+# synthesis
+$(eval $(call sum_rule,synth_lanes$(LANES),design.json $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON),LANES=$(LANES)))
+$(NETLIST): $(SUMS)/synth_lanes$(LANES).sum
+	@mkdir -p $(@D)
+	$(call synthesize,$(LANES),$@,$(NETLIST:.v=.log))
+
+# Cells by unit come from a second synthesis that keeps each unit's cells together under its
+# name; the flow takes the flat netlist, which is faster.
+UNITS := $(SYNTH_DIR)/units_lanes$(LANES)
+synth-units: $(UNITS).rpt
+$(UNITS).v: $(SUMS)/synth_lanes$(LANES).sum
+	@mkdir -p $(@D)
+	$(call synthesize,$(LANES),$@,$(UNITS).log,KEEP=units)
+$(UNITS).rpt: $(UNITS).v scripts/cell_breakdown.py
+	python3 scripts/cell_breakdown.py $< > $@
+
+# layout stages
+$(eval $(call sum_rule,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,pdn,$(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,scan_swap,$(FLOW_DIR)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,place,$(FLOW_DIR)/scan_swap.odb flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,cts,$(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,route,$(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,finish,$(FLOW_DIR)/route.odb flow/finish.tcl flow/picture.tcl flow/merge_gds.py $(FLOW_COMMON)))
+
+$(FLOW_DIR)/%.odb: $(SUMS)/%.sum
+	$(call layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
+
+# checks
+check-floorplan: $(FLOW_DIR)/place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --start $(FLOW_DIR)/scan_swap.def --placed $(FLOW_DIR)/place.def --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(filter %.lef,$(VIEWS))
+
+# The check must fail on a layout that breaks the plan, and for the right reasons. This copy
+# of the placed DEF turns store A of antenna 0 by 90 degrees and moves rst_n to the north edge.
+check-floorplan-bad: $(FLOW_DIR)/place.odb
+	sed -e '0,/\(u_bank_a\.u_macro [^;]* ) \)N /s//\1W /' \
+	    -e '/^ *- rst_n /,/;$$/s/+ PLACED ( \([0-9]*\) [0-9]* ) N/+ PLACED ( \1 $(shell sed -n 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ).*/\1/p' $(FLOW_DIR)/place.def) ) S/' \
+	    $(FLOW_DIR)/place.def > $(FLOW_DIR)/place_bad.def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --start $(FLOW_DIR)/scan_swap.def --placed $(FLOW_DIR)/place_bad.def --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(filter %.lef,$(VIEWS)) > $(FLOW_DIR)/place_bad.txt; test $$? -eq 1
+	cat $(FLOW_DIR)/place_bad.txt
+	grep -q '^FAIL macro orientation' $(FLOW_DIR)/place_bad.txt
+	grep -q '^FAIL pin sides' $(FLOW_DIR)/place_bad.txt
+
+# Leaves only this flow's folders, because build/ is shared.
+clean:
+	rm -rf $(SYNTH_DIR) build/flow build/flow_lanes*
+
+bench model signoff ci:
+	@echo "make $@: not set up yet" >&2; exit 1

@@ -1,0 +1,26 @@
+# Scan shift mode: scan_clk on clk
+
+# scan_clk
+create_clock -name scan_clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.3 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# Shift holds scan_en high, so every flop loads from its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode high forces the clock gates on and passes rst_n straight to the registers.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/wimble_chest_common.sdc
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set shift_inputs [get_ports {rst_n fft_valid fft_data[*] fft_channel[*] fft_subcarrier[*] fft_kind[*] dec_ready scan_in[*] scan_en test_mode}]
+set_input_delay {*}$outside -max 16.0 $shift_inputs
+set_input_delay {*}$outside -min 0.0 $shift_inputs
+set_output_delay {*}$outside -max 16.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

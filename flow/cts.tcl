@@ -1,0 +1,40 @@
+# Clock tree: build, then time behind it and repair
+
+source flow/load.tcl
+read_db $build_dir/place.odb
+read_sdc $sdc_file
+source $wire_rc
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_placement_padding -masters $spare_tie -left 1 -right 1
+
+# tree
+hook cts
+clock_tree_synthesis {*}$cts_arguments
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree's mean arrival, so the constraints are read again once it is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# repair behind the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+write_db $build_dir/cts.odb
+
+# reports
+set report $build_dir/cts.rpt
+report_clock_skew > $report
+report_clock_latency >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report
+report_wns -max >> $report
+report_tns -max >> $report
+report_wns -min >> $report
+report_tns -min >> $report
+report_design_area >> $report

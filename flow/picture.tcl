@@ -1,0 +1,14 @@
+# Layout picture from a DEF, drawn by the open tool
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef $view_dir/$master.lef
+}
+read_def $::env(PICTURE_DEF)
+
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+save_image -area $area -width 2400 $::env(PICTURE_PNG)
