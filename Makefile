@@ -103,5 +103,63 @@ check-floorplan-bad: $(FLOW_DIR)/place.odb
 clean:
 	rm -rf $(SYNTH_DIR) build/flow build/flow_lanes*
 
-bench model signoff ci:
-	@echo "make $@: not set up yet" >&2; exit 1
+# function
+.PHONY: model bench cases check-reset check-spares check-scan-flush signoff-function signoff-early signoff-slack
+
+model:
+	python3 -m pytest -q model/
+
+cases:
+	python3 tests/gen_cases.py --check
+
+bench:
+	bash tests/run_bench.sh
+
+# four-state reset check: no control output unknown after reset
+RESET_DIR := build/checks/reset
+SRAM_MODELS := $(SRAM_DIR)/verilog
+check-reset:
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)/models
+	@for macro in $(SRAMS); do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_MODELS)/$$macro.v > $(RESET_DIR)/models/$$macro.v && \
+	  grep -q 'parameter VERBOSE = 0' $(RESET_DIR)/models/$$macro.v || \
+	  { echo "RESET XCHECK FAIL: no quiet model of $$macro"; exit 1; }; \
+	done
+	@for file in $(RTL) tests/reset_xcheck_tb.sv; do \
+	  test -f $$file || { echo "RESET XCHECK FAIL: missing $$file"; exit 1; }; \
+	done
+	@{ echo "--timescale 1ns/1ps"; echo "-DFUNCTIONAL"; \
+	   printf '%s\n' $(RTL) $(RESET_DIR)/models/*.v $(wildcard tb/models/*.v) tests/reset_xcheck_tb.sv; \
+	 } > $(RESET_DIR)/files.f
+	@status=0; timeout 900 $(call simulate,$(RESET_DIR)/files.f,reset_xcheck_tb,1,$(RESET_DIR)/sim.log) || status=$$?; \
+	result=$$(grep -m 1 '^RESET XCHECK' $(RESET_DIR)/sim.log); \
+	if [ $$status -eq 0 ] && [ "$${result#RESET XCHECK PASS}" != "$$result" ]; then echo "$$result"; exit 0; fi; \
+	grep -m 10 -e '^reset_xcheck:' -e '^ERROR' $(RESET_DIR)/sim.log; \
+	case "$$result" in "RESET XCHECK FAIL"*) echo "$$result" ;; \
+	  *) echo "RESET XCHECK FAIL: the simulator ended with status $$status, see $(RESET_DIR)/sim.log" ;; esac; \
+	exit 1
+
+# layout checks
+check-spares: $(FLOW_DIR)/finish.odb
+	python3 scripts/spare_coverage.py $(FLOW_DIR)/final.def
+
+check-scan-flush: $(FLOW_DIR)/finish.odb
+	python3 scripts/scan_flush.py --netlist $(FLOW_DIR)/final.v
+
+# sign-off, each restricted run in a folder of its own
+SIGNOFF := signoff run signoff/wimble_chest.toml -D layout=$(FLOW_DIR) -D synthesis=$(SYNTH_DIR)
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+signoff-early: $(FLOW_DIR)/place.odb
+	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out build/signoff/early
+
+signoff-slack: $(FLOW_DIR)/finish.odb
+	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff/slack
+
+signoff: $(FLOW_DIR)/finish.odb
+	$(SIGNOFF)
+
+# continuous integration
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Holds a finished layout to the landing rules: no router violation, no unrouted net,
+no illegal placement, no supply left open, and no negative slack that signoff/pending
+does not list."""
+
+import re
+import sys
+from pathlib import Path
+
+PENDING = Path("signoff/pending")
+NAME = "wimble_chest"
+
+
+def pending_keys():
+    if not PENDING.exists():
+        return set()
+    keys = set()
+    for line in PENDING.read_text().splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def listed(keys, check, item=None):
+    wanted = [f"{NAME}:{check}", f"{NAME}:*"]
+    if item:
+        wanted.append(f"{NAME}:{check}:{item}")
+    for key in keys:
+        for name in wanted:
+            pattern = re.escape(key).replace(r"\*", ".*")
+            if re.fullmatch(pattern, name):
+                return True
+    return False
+
+
+def read(path):
+    if not path.exists():
+        raise SystemExit(f"FLOW GATE FAIL: missing {path}")
+    return path.read_text()
+
+
+def main():
+    if len(sys.argv) != 2:
+        raise SystemExit("usage: flow_gate.py FLOW_DIR")
+    folder = Path(sys.argv[1])
+    keys = pending_keys()
+    misses = []
+    notes = []
+
+    # router violations
+    drc = read(folder / "route_drc.rpt")
+    violations = len(re.findall(r"^\s*violation type", drc, re.M))
+    if violations:
+        (notes if listed(keys, "routing") else misses).append(f"{violations} router violations")
+
+    # layout checks written by the finish stage
+    checks = {}
+    for line in read(folder / "finish_checks.rpt").splitlines():
+        fields = line.split()
+        if len(fields) != 2 or not re.fullmatch(r"-?\d+", fields[1]):
+            raise SystemExit(f"FLOW GATE FAIL: unparsed line in finish_checks.rpt: {line!r}")
+        checks[fields[0]] = int(fields[1])
+    for key, what in (("unrouted_nets", "unrouted nets"), ("placement_errors", "placement errors"),
+                      ("macro_errors", "illegal macros"), ("open_supplies", "supply nets not in one piece")):
+        if key not in checks:
+            raise SystemExit(f"FLOW GATE FAIL: finish_checks.rpt has no {key}")
+        if checks[key]:
+            misses.append(f"{checks[key]} {what}")
+
+    # slack
+    report = read(folder / "route.rpt")
+    for kind, check in (("max", "setup"), ("min", "hold")):
+        found = re.findall(rf"^wns {kind} (-?[\d.]+)", report, re.M)
+        if not found:
+            raise SystemExit(f"FLOW GATE FAIL: route.rpt has no {kind} wns")
+        wns = float(found[-1])
+        if wns < 0:
+            line = f"{check} slack {wns:.3f} ns"
+            (notes if listed(keys, "slack") else misses).append(line)
+
+    for note in notes:
+        print(f"listed in signoff/pending: {note}")
+    if misses:
+        print("FLOW GATE FAIL: " + "; ".join(misses))
+        return 1
+    print(f"FLOW GATE PASS: {folder}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
