@@ -2,16 +2,28 @@ include = "signoff/wimble_chest.limits.toml"
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/synth/wimble_chest.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+[vars]
+synthesis = "build/synth"
+layout = "build/flow"
 
+[files]
+synth = "$synthesis/wimble_chest.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The layout reads run-time copies of the SRAM LEFs that give every input pin an
+# antenna gate area, so that antenna repair protects the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell of the kit can drive; the SDC's 0.75 ns limit holds them instead"
 
 [[mode]]
 name = "func"
