@@ -1,4 +1,4 @@
-# gatesyn script for wimble_chest: gatesyn tools/synth.tcl LANES=4 NETLIST=out.v [KEEP=units]
+# gatesyn script for wimble_chest: gatesyn tools/synth.tcl LANES=4 NETLIST=out.v [KEEP=units] [STAGES=dir]
 
 foreach word $argv {
   if {![regexp {^([A-Z]+)=(.*)$} $word -> name value]} {
@@ -44,7 +44,12 @@ if {[info exists option(KEEP)] && $option(KEEP) eq "units"} {
 read_rtl -top $top -parameter LANES=$option(LANES) {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The inner stages guide eqcheck and leave the netlist as it is.
+if {[info exists option(STAGES)]} {
+  synthesize -stages $option(STAGES)
+} else {
+  synthesize
+}
 report_results
 report_cell_usage
 write_netlist -flat -paths $option(NETLIST)
