@@ -163,3 +163,75 @@ signoff: $(FLOW_DIR)/finish.odb
 # continuous integration
 ci:
 	bash scripts/ci.sh
+
+# hand-off views
+# Each corner's timing model and SPEF come from a session of their own with only that corner's
+# Liberty loaded. With several corners loaded, the fast model takes the slow clock-to-output.
+HANDOFF := $(FLOW_DIR)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: views views-check-bad equiv equiv-bad
+
+$(eval $(call sum_rule,views,$(FLOW_DIR)/finish.odb flow/views.tcl flow/views_gds.py $(FLOW_COMMON)))
+
+$(HANDOFF)/wimble_chest.lef: $(SUMS)/views.sum
+	$(call layout,flow/views.tcl,$(FLOW_DIR)/views.log)
+
+$(HANDOFF)/wimble_chest_%.lib: $(SUMS)/views.sum
+	VIEWS_CORNER=$* $(call layout,flow/views.tcl,$(FLOW_DIR)/views_$*.log)
+
+views: $(HANDOFF)/wimble_chest.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/wimble_chest_$(corner).lib) flow/views_check.tcl
+	@status=0; VIEWS_DIR=$(HANDOFF) $(call layout,flow/views_check.tcl,$(FLOW_DIR)/views_check.log) || status=$$?; \
+	grep '^VIEWS' $(FLOW_DIR)/views_check.log; \
+	grep -q '^VIEWS PASS: every view' $(FLOW_DIR)/views_check.log && [ $$status -eq 0 ]
+
+# The check must fail on a broken hand-off. This copy cuts the typical SPEF and the slow
+# Liberty model short and leaves out the shift constraints.
+views-check-bad: views
+	rm -rf $(HANDOFF)_bad && mkdir -p $(HANDOFF)_bad
+	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF)_bad/
+	rm $(HANDOFF)_bad/wimble_chest_tt_025C_1v80.spef $(HANDOFF)_bad/wimble_chest_ss_100C_1v60.lib $(HANDOFF)_bad/constraints/wimble_chest_shift.sdc
+	head -c 90000000 $(HANDOFF)/wimble_chest_tt_025C_1v80.spef > $(HANDOFF)_bad/wimble_chest_tt_025C_1v80.spef
+	head -c 200000 $(HANDOFF)/wimble_chest_ss_100C_1v60.lib > $(HANDOFF)_bad/wimble_chest_ss_100C_1v60.lib
+	VIEWS_DIR=$(HANDOFF)_bad $(call layout,flow/views_check.tcl,$(HANDOFF)_bad.txt); test $$? -eq 1
+	grep '^VIEWS FAIL' $(HANDOFF)_bad.txt
+	grep -q '^VIEWS FAIL wimble_chest_tt_025C_1v80.spef' $(HANDOFF)_bad.txt
+	grep -q '^VIEWS FAIL wimble_chest_ss_100C_1v60.lib' $(HANDOFF)_bad.txt
+	grep -q '^VIEWS FAIL constraints/wimble_chest_shift.sdc: missing' $(HANDOFF)_bad.txt
+	grep -q '^VIEWS FAIL: 3 of the views' $(HANDOFF)_bad.txt
+
+# equivalence of the routed netlist with the RTL
+# The checker refuses paths through symbolic links, and build/ is one, so it runs in the real
+# folder with its inputs one folder below. scan_out is tied low in the RTL and ends the chains
+# in the layout, so both sides leave it out.
+include tools/equiv.mk
+EQUIV_DIR := $(shell realpath -m $(FLOW_DIR))/equiv
+EQUIV_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach view,$(filter %.lib,$(VIEWS)),$(shell realpath -m $(view)))
+EQUIV_PORTS := scan_out
+
+$(EQUIV_DIR)/in/stages/hints.lec: $(SUMS)/synth_lanes$(LANES).sum
+	rm -rf $(EQUIV_DIR)/in/stages && mkdir -p $(EQUIV_DIR)/in
+	$(call synthesize,$(LANES),$(EQUIV_DIR)/in/synth.v,$(EQUIV_DIR)/synth.log,STAGES=$(EQUIV_DIR)/in/stages)
+
+$(EQUIV_DIR)/in/ref.v: $(SUMS)/synth_lanes$(LANES).sum $(VIEWS) tools/equiv.mk
+	@mkdir -p $(@D)
+	$(call equivalence_reference,$(LANES),$(EQUIV_LIBERTY),$(EQUIV_PORTS),$@,$(EQUIV_DIR)/ref.log)
+
+equiv: $(EQUIV_DIR)/in/stages/hints.lec $(EQUIV_DIR)/in/ref.v $(FLOW_DIR)/finish.odb scripts/drop_ports.py
+	python3 scripts/drop_ports.py $(FLOW_DIR)/final.v $(EQUIV_DIR)/in/final.v $(addprefix --port ,$(EQUIV_PORTS))
+	$(call equivalence_job,in/final.v,$(EQUIV_LIBERTY),$(EQUIV_DIR)/final.yaml)
+	@status=0; ($(call prove_equivalence,$(EQUIV_DIR),final.yaml,final.log)) || status=$$?; \
+	$(call equivalence_verdict,$(EQUIV_DIR)/final.log); \
+	if [ $$status -ne 0 ]; then echo "EQUIV FAIL: $(FLOW_DIR)/final.v, status $$status, see $(EQUIV_DIR)/final.log"; exit 1; fi; \
+	echo "EQUIV PASS: $(FLOW_DIR)/final.v"
+
+# The proof must find a wrong netlist. This copy of final.v turns the first NAND2 of the logic
+# into a NOR2, and passes only if the checker reports a difference.
+equiv-bad: $(EQUIV_DIR)/in/stages/hints.lec $(EQUIV_DIR)/in/ref.v $(FLOW_DIR)/finish.odb scripts/drop_ports.py
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(FLOW_DIR)/final.v > $(EQUIV_DIR)/final_bad.v
+	! cmp -s $(FLOW_DIR)/final.v $(EQUIV_DIR)/final_bad.v
+	python3 scripts/drop_ports.py $(EQUIV_DIR)/final_bad.v $(EQUIV_DIR)/in/final_bad.v $(addprefix --port ,$(EQUIV_PORTS))
+	$(call equivalence_job,in/final_bad.v,$(EQUIV_LIBERTY),$(EQUIV_DIR)/final_bad.yaml)
+	@status=0; ($(call prove_equivalence,$(EQUIV_DIR),final_bad.yaml,final_bad.log)) || status=$$?; \
+	$(call equivalence_verdict,$(EQUIV_DIR)/final_bad.log); \
+	test $$status -eq $(equivalence_differs)
