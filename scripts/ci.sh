@@ -55,6 +55,7 @@ if step flow "" make finish; then
   step signoff_early "" make signoff-early
   step spare_coverage spare_coverage make check-spares
   step scan_flush "" make check-scan-flush
+  step equivalence "" make equiv
 fi
 
 echo "$listed listed misses (signoff/pending)"
