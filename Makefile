@@ -235,3 +235,8 @@ equiv-bad: $(EQUIV_DIR)/in/stages/hints.lec $(EQUIV_DIR)/in/ref.v $(FLOW_DIR)/fi
 	@status=0; ($(call prove_equivalence,$(EQUIV_DIR),final_bad.yaml,final_bad.log)) || status=$$?; \
 	$(call equivalence_verdict,$(EQUIV_DIR)/final_bad.log); \
 	test $$status -eq $(equivalence_differs)
+
+# small picture for the README, from the finished layout
+picture: $(FLOW_DIR)/finish.odb
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
