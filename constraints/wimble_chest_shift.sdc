@@ -19,8 +19,14 @@ set_load 0.020 [all_outputs]
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
-set shift_inputs [get_ports {rst_n fft_valid fft_data[*] fft_channel[*] fft_subcarrier[*] fft_kind[*] dec_ready scan_in[*] scan_en test_mode}]
+set shift_inputs [get_ports {fft_valid fft_data[*] fft_channel[*] fft_subcarrier[*] fft_kind[*] dec_ready scan_in[*] scan_en test_mode}]
 set_input_delay {*}$outside -max 16.0 $shift_inputs
 set_input_delay {*}$outside -min 0.0 $shift_inputs
 set_output_delay {*}$outside -max 16.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# reset
+# test_mode passes rst_n straight to every reset pin, and the tester changes it only while
+# the clock is stopped, so it is timed like the functional reset: bounded, with no hold relation.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
