@@ -1,0 +1,160 @@
+Verification
+============
+
+The design is checked against a bit-exact reference model written from the
+specification before the RTL. The top-level testbench was written from the
+specification by an engineer who had not seen the RTL. It replays stimulus that
+a generator builds through the model, and it compares every output beat bit for
+bit. The timing rules of the interface (latency, throughput, credits after a
+stall, reset) are checked by the testbench itself, because the model works in
+beat order and knows no cycles.
+
+Reference model
+---------------
+
+``model/wimble_model.py`` implements the specification step by step: the
+number formats, demapping, combination, raw estimate and validation, the update
+window, block exponents, beat order and protocol errors, configuration and
+status. Its unit tests (``make model``) check the constant tables against their
+definitions, a training and data sequence on a flat channel, where every
+decision must equal the transmitted point, and the status word. A test with a
+deliberately wrong expectation is kept in the inverted form that must fail.
+
+Testbench runs
+--------------
+
+``make bench`` builds the bench in Verilator, as sign-off does, and runs twelve
+runs in about 2 s of simulation. The stimulus lives in ``tests/cases`` and is
+rebuilt by ``tests/gen_cases.py``, which also checks that each run reaches
+what it claims (``make cases`` compares the files with a fresh build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Review rows
+   * - workload
+     - seven channels at full offered load, three packets each, channel and
+       antenna levels from -30 to +6 dB, mixed modulations, rejected
+       subcarriers between accepted ones; prints the latency and symbol-period
+       figures and gives the activity for power
+     - 1, 11
+   * - training
+     - training after reset, then a second packet with an unrelated response
+     - 1
+   * - exponent
+     - back-to-back symbols of one channel with steps of +6, +12, -6 and -12 dB;
+       antennas 30 to 68 dB apart, so one beat's read exponents differ by up to
+       11; beats placed on the demapping thresholds at soft-value shift 0
+     - 2
+   * - stalls
+     - decoder stalls of 1 to 5 cycles in a full-rate burst; ``fft_ready`` must
+       stay low for exactly the stall, and later beats leave at t+9
+     - 4
+   * - protocol
+     - dropped beats, a channel change mid-symbol, channel 7, the reserved kind,
+       orphans; only the broken channel loses training
+     - 5, 15
+   * - config
+     - every change of modulation on one channel, soft-value shifts 0 and 31 on
+       a strong and a weak channel, status words, clear with set winning
+     - 15
+   * - pilots
+     - QPSK and 64-QAM symbols with BPSK pilots; beats placed on, just below
+       and just above the thresholds of combination and of validation
+     - 3
+   * - reset
+     - reset while idle and in mid-traffic, and a beat in the first cycle after
+       reset ends
+     -
+   * - fade
+     - a deep-faded subcarrier whose raw estimate is rejected keeps its old
+       estimate
+     - 11
+   * - back_to_back
+     - a weak packet, then training and a data symbol directly behind it
+     - 12
+   * - random (seeds 1 and 2)
+     - random kinds, gaps and ``dec_ready``; 14 malformed beats in seed 1,
+       more than the credit pool holds
+     - 15
+
+The testbench checks on every run: each output beat against the model, the
+latency of every beat (exactly 9 cycles when the queue is empty), no missing
+or extra beat, output fields at 0 while ``dec_valid`` is low and held during a
+stall, outputs that change only after a rising edge, ``fft_ready`` and
+``dec_valid`` low in reset and ``fft_ready`` first high after the fourth edge
+following the release of ``rst_n``. Assertions in the RTL check that no SRAM
+sees a read and a write of one address in one cycle and that the output queue
+never overflows.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic and
+needs 26 and 14 of them caught. In the run r02 all but one of each draw were
+caught. Both survivors change no output, by reading the code:
+
+* ``wc_smooth``: the default of the write-exponent select becomes 4. The
+  default applies only when the beat at the mean stage names channel 7, and
+  such a beat never writes an estimate.
+* ``wc_store_writer``: the bank select of the previous sample updates in
+  every cycle instead of only after a read. The previous sample is used only
+  at stage 2 of a data beat, whose own read has just set the select.
+
+The first draw, before the directed cases of the exponent and pilots runs
+existed, left five survivors in arithmetic that no run reached: alignment
+shifts of 4 or more, a channel with a write exponent other than 4, and sums
+near a demapping threshold. The stimulus was extended until each of those was
+reached (the generator counts them).
+
+Line and branch coverage over all runs passes sign-off's 90% bar. The points
+not reached are the clamps of the validation estimate, which need a 64-QAM
+inner decision on a sample above about 2500, the test-mode arm of the reset
+synchronizer, and the top bit of the peak register.
+
+Own checks
+----------
+
+Each check exits non-zero on a miss or when it cannot run, and each was seen
+to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Seen to fail on
+   * - four-state reset: no control output unknown after reset
+     - ``make check-reset``
+     - a copy of the RTL with the reset of ``fft_ready`` removed
+   * - scan flush through all 16 chains in shift mode
+     - ``make check-scan-flush``
+     - a netlist with one flop's scan enable tied low (``tests/cases/scan_chains_held.v``)
+   * - spare coverage: 2% of the standard-cell area, 100 um reach per kind
+     - ``make check-spares``
+     - a layout without MUX2 spares (``tests/cases/spare_grid_no_mux2.def``)
+   * - floorplan and scan targets
+     - ``make check-floorplan``
+     - ``make check-floorplan-bad``: a placed DEF with one macro turned and
+       ``rst_n`` on the north edge
+   * - flow gate: router violations, unrouted nets, placement, supplies, slack
+     - ``scripts/flow_gate.py``
+     - a finish report with three unrouted nets
+   * - equivalence of the routed netlist with the RTL
+     - ``make equiv``
+     - ``make equiv-bad``: one NAND2 turned into a NOR2
+
+Not covered
+-----------
+
+* The bench runs the built configuration, four lanes. Two lanes elaborate and
+  synthesize (r01), but no committed run simulates them.
+* Rounding of old estimates at read exponents above 12 changes no output in
+  any run, because such antennas are weak and their share is shifted away.
+* The respin's two changes are not built yet. Their cases are planned: a
+  pilot failure found in the last beats before a clearing configuration beat,
+  which must show in the next status word; the pilot flag staying clear on a
+  clean channel in QPSK and 64-QAM; and a deep-faded subcarrier whose old
+  estimate power is below the threshold, which must keep its old estimate.

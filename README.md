@@ -18,17 +18,19 @@ has been made on it; the misses are listed in `signoff/pending`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 108 MHz (9.259 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty | setup -2.86 ns at ss, 769 endpoints | r02, sign-off |
-| Hold | met at ff, 0.05 ns uncertainty | met | r02, sign-off |
-| Scan shift mode | 25 MHz | setup and hold met; removal of rst_n missed by 1.04 ns (constraint since corrected) | r02, sign-off |
+| Clock | 108 MHz (9.259 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty | setup -2.86 ns at ss (769 endpoints), -0.43 ns at tt | r02, sign-off |
+| Hold | met at ff, 0.05 ns uncertainty | +0.056 ns at ff | r02, sign-off |
+| Scan shift mode | 25 MHz | setup +12.7 ns at ss; rst_n removal -1.04 ns (shift constraint corrected since) | r02, sign-off |
 | Latency | at most 10 cycles | 9 cycles | bench, workload |
 | Throughput | 364 beats per 864-cycle symbol period | 364 cycles per period | bench, workload |
-| Size | about 84,000 cells | 82,283 synthesized | r01 |
-| Static IR drop | 3% per rail | passes | r02, sign-off |
-| Routing layers | met1 to met4, met5 for supply only | met1 to met4 | r02 |
+| Size | about 84,000 cells | 82,270 synthesized | r02, sign-off |
+| Static IR drop | 3% per rail | 1.35% (estimate: SRAM power from the specification's figures) | r02, sign-off |
+| Power | none | 235 mW on the workload (estimate) | r02, sign-off |
+| Routing layers | met1 to met4, met5 for supply only | met1 to met4 | r02, sign-off |
+| DRC, LVS | clean | LVS clean; 99 npc.2 markers | r02, sign-off |
 | Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 1.27%, reach met | r02, spare coverage script |
 | Utilization | 55% at the start of placement | 55.1% | r02 |
-| Outline | about 2:1, west to east | 3462.88 x 1653.76 um | r02 |
+| Outline | about 2:1, west to east | 3462.88 x 1653.76 um (5.73 mm2) | r02, sign-off |
 
 Figures at the slow corner that touch the SRAMs are estimates, because the
 macros have typical timing and power views only.
