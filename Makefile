@@ -26,7 +26,7 @@ export FLOW_BUILD := $(FLOW_DIR)
 export NETLIST
 export PDK_ROOT
 
-.PHONY: all flow synth synth-units floorplan place cts route finish check-floorplan check-floorplan-bad clean bench model signoff ci FORCE
+.PHONY: all flow synth synth-units floorplan place cts route eco finish check-floorplan check-floorplan-bad clean bench model signoff ci FORCE
 all: flow
 flow: finish
 
@@ -35,6 +35,7 @@ floorplan: $(FLOW_DIR)/scan_swap.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/finish.odb
 
 # $(call sum_rule,stage,inputs,settings)
@@ -79,10 +80,21 @@ $(eval $(call sum_rule,scan_swap,$(FLOW_DIR)/pdn.odb flow/scan_swap.tcl $(FLOW_C
 $(eval $(call sum_rule,place,$(FLOW_DIR)/scan_swap.odb flow/place.tcl $(FLOW_COMMON)))
 $(eval $(call sum_rule,cts,$(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call sum_rule,route,$(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON)))
-$(eval $(call sum_rule,finish,$(FLOW_DIR)/route.odb flow/finish.tcl flow/picture.tcl flow/merge_gds.py $(FLOW_COMMON)))
+# The ECO stage reads the routed layout's parasitics at the slow and fast corners: sign-off's
+# own, where ECO_PARASITICS names the parasitics folder of a sign-off run on this layout, else
+# those of the extraction stage.
+ECO_PARASITICS ?=
+export ECO_PARASITICS
+ECO_SPEF := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef,$(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef)
+$(eval $(call sum_rule,extract,$(FLOW_DIR)/route.odb flow/extract.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,eco,$(FLOW_DIR)/route.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_COMMON),ECO_PARASITICS=$(ECO_PARASITICS)))
+$(eval $(call sum_rule,finish,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/picture.tcl flow/merge_gds.py $(FLOW_COMMON)))
 
 $(FLOW_DIR)/%.odb: $(SUMS)/%.sum
 	$(call layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
+
+$(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef &: $(SUMS)/extract.sum
+	$(call layout,flow/extract.tcl,$(FLOW_DIR)/extract.log)
 
 # checks
 check-floorplan: $(FLOW_DIR)/place.odb

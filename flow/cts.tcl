@@ -2,8 +2,9 @@
 
 source flow/load.tcl
 read_db $build_dir/place.odb
-read_sdc $sdc_file
+read_sdc $layout_sdc
 source $wire_rc
+hook rc
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_placement_padding -masters $spare_tie -left 1 -right 1
@@ -15,7 +16,7 @@ set_propagated_clock [all_clocks]
 
 # Port budgets follow the tree's mean arrival, so the constraints are read again once it is built.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $layout_sdc
 set_propagated_clock [all_clocks]
 
 # repair behind the tree

@@ -1,7 +1,7 @@
 # Finish: DEF, netlist, merged GDS and a picture
 
 source flow/load.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # landing checks
 # One line per check, each a count of faults, for the flow gate in continuous integration.

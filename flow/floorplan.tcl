@@ -9,7 +9,7 @@ foreach master $sram_masters {
 }
 read_verilog $netlist
 link_design $top
-read_sdc $sdc_file
+read_sdc $layout_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -72,22 +72,21 @@ proc lift_to_grid {bottom height} {
 
 # lane columns, west to east
 set lane_step [expr {$store_width + [dbu $lane_gap]}]
-set column_x [list [on_sites [dbu $edge_margin]]]
+set column_x [list [on_sites [dbu $west_end]]]
 lappend column_x [on_sites [expr {[lindex $column_x 0] + $lane_step}]]
 set centre_x [expr {[lindex $column_x 1] + $lane_step}]
 lappend column_x [on_sites [expr {$centre_x + [dbu $centre_width] + [dbu $lane_gap]}]]
 lappend column_x [on_sites [expr {[lindex $column_x 2] + $lane_step}]]
 set decision_x [on_sites [expr {$centre_x + ([dbu $centre_width] - $decision_width) / 2}]]
-set die_width [expr {[lindex $column_x 3] + $store_width + [dbu $edge_margin]}]
+set die_width [expr {[lindex $column_x 3] + $store_width + [dbu $east_end]}]
 set die_width [expr {int(ceil(double($die_width) / $site_width)) * $site_width}]
 
 # macro rows, south to north
-set band [dbu $band_height]
 set south_y [lift_to_grid [dbu $edge_margin] $store_height]
-set estimate_y [lift_to_grid [expr {$south_y + $store_height + $band}] $store_height]
-set decision_y [lift_to_grid [expr {$south_y + $store_height + $band}] $decision_height]
+set estimate_y [lift_to_grid [expr {$south_y + $store_height + [dbu $band2_height]}] $store_height]
+set decision_y [lift_to_grid [expr {$south_y + $store_height + [dbu $band2_height]}] $decision_height]
 set middle_top [expr {max($estimate_y + $store_height, $decision_y + $decision_height)}]
-set north_y [lift_to_grid [expr {$middle_top + $band}] $store_height]
+set north_y [lift_to_grid [expr {$middle_top + [dbu $band1_height]}] $store_height]
 set die_height [expr {$north_y + $store_height + [dbu $edge_margin]}]
 set die_height [expr {int(ceil(double($die_height) / $row_height)) * $row_height}]
 
@@ -117,13 +116,17 @@ foreach antenna {0 1 2 3} {
 put_macro [dict get $macros centre 0] $decision_x $decision_y MX
 
 # channel blockages
-# Every net between the two bands runs through the channels of the middle row. Global
-# placement filled them with cells and routing overflowed at their mouths, so they get soft
-# blockages: the placer keeps out, while legalization may still put buffers and spares there.
+# Every net between the two bands runs through the channels of the middle row, the end strips
+# included. Global placement filled them with cells and routing overflowed at their mouths, so
+# they get soft blockages: the placer keeps out, while legalization may still put buffers and
+# spares there.
 set middle [lsort -integer -index 0 [lmap inst [concat [dict values [dict get $macros middle]] [dict values [dict get $macros centre]]] {
   set box [$inst getBBox]
   list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
 }]]
+set middle_bottom [tcl::mathfunc::min {*}[lmap span $middle { lindex $span 2 }]]
+set middle_top_edge [tcl::mathfunc::max {*}[lmap span $middle { lindex $span 3 }]]
+set middle [concat [list [list 0 0 $middle_bottom $middle_top_edge]] $middle [list [list $die_width $die_width $middle_bottom $middle_top_edge]]]
 foreach left [lrange $middle 0 end-1] right [lrange $middle 1 end] {
   set bottom [expr {min([lindex $left 2], [lindex $right 2])}]
   set top [expr {max([lindex $left 3], [lindex $right 3])}]
@@ -178,10 +181,8 @@ foreach inst [$block getInsts] {
 }
 set square [expr {double($dbu) * $dbu}]
 set utilization [expr {($cell_area + $tap_area) / $row_area}]
-set band_width [expr {double($die_width - 2 * $core_left)}]
-set band_for_target [expr {$band_height + (($cell_area + $tap_area) / $target_utilization - $row_area) / (2 * $band_width) / $dbu}]
-puts [format "floorplan: die %.2f x %.2f um, band height %.1f um" [lindex $die_um 2] [lindex $die_um 3] $band_height]
+puts [format "floorplan: die %.2f x %.2f um, band heights %.1f um (band 1) and %.1f um (band 2)" [lindex $die_um 2] [lindex $die_um 3] $band1_height $band2_height]
 puts [format "floorplan: row area %.0f um2, cells %.0f um2 as scan flops, taps %.0f um2" [expr {$row_area / $square}] [expr {$cell_area / $square}] [expr {$tap_area / $square}]]
-puts [format "floorplan: utilization at placement %.1f%%, band height for %.0f%% %.1f um" [expr {100 * $utilization}] [expr {100 * $target_utilization}] $band_for_target]
+puts [format "floorplan: utilization at placement %.1f%%" [expr {100 * $utilization}]]
 
 write_db $build_dir/floorplan.odb

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 read_db $build_dir/floorplan.odb
-read_sdc $sdc_file
+read_sdc $layout_sdc
 
 # supplies
 add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
@@ -11,7 +11,7 @@ global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # met4 pair pitch
-# Rows in the 20 um lane gaps are reached by no rail from outside, so each gap needs a vccd1
+# Rows in the lane gaps are reached by no rail from outside, so each gap needs a vccd1
 # and vssd1 strap of its own. The straps go in adjacent pairs, and the pitch is the nearest
 # to the target that puts a pair on the centre of both outer lane gaps.
 set block [ord::get_db_block]

@@ -2,8 +2,9 @@
 
 source flow/load.tcl
 read_db $build_dir/scan_swap.odb
-read_sdc $sdc_file
+read_sdc $layout_sdc
 source $wire_rc
+hook rc
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -11,10 +12,170 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# macros by row and column
+set columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set box [$inst getBBox]
+  set span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[regexp {gen_antenna\[(\d)\]\.u_store\.u_bank_a} $name -> column]} {
+    dict set columns $column north $span
+  } elseif {[regexp {gen_antenna\[(\d)\]\.u_store\.u_bank_b} $name -> column]} {
+    dict set columns $column south $span
+  } elseif {[regexp {gen_antenna\[(\d)\]\.u_smooth\.u_estimate} $name -> column]} {
+    dict set columns $column middle $span
+  } elseif {[string match *u_decisions* $name]} {
+    set decision $span
+  }
+}
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set gap [expr {round($lane_gap * $dbu)}]
+
+# unit boxes
+# Each antenna's units stay in its column: forward path and delay lines in band 1, return
+# path and smoothing in band 2. The delay lines take the end of band 1 next to the channel
+# through which the antenna's wires cross to band 2. Combine and validate take the centre
+# column above and below the decision memory, the scheduler the west end of band 2 and the
+# output queue the east end of band 1.
+proc unit_boxes {region column} {
+  global columns decision core halo gap dbu west_reach east_reach crossing_width crossing_side
+  if {$column ne ""} {
+    # A column reaches to the middle of the lane gaps beside it, and over the whole gap next
+    # to the centre column.
+    lassign [dict get $columns $column north] left north_bottom right
+    lassign [dict get $columns $column middle] - middle_bottom - middle_top
+    lassign [dict get $columns $column south] - - - south_top
+    switch $column {
+      0 { set left [expr {$left + round($west_reach * $dbu)}]; set right [expr {$right + $gap / 2}] }
+      1 { set left [expr {$left - $gap / 2}]; set right [expr {$right + $gap}] }
+      2 { set left [expr {$left - $gap}]; set right [expr {$right + $gap / 2}] }
+      3 { set left [expr {$left - $gap / 2}]; set right [$core xMax] }
+    }
+    set band2_left $left
+    set band2_right $right
+    if {$column == 0} { set left [$core xMin] }
+    if {$column == 3} { set right [expr {[lindex [dict get $columns 3 north] 2] - round($east_reach * $dbu)}] }
+    set width [expr {round($crossing_width * $dbu)}]
+    if {[lindex $crossing_side $column] eq "right"} {
+      set cross_left [expr {$right - $width}]
+      set cross_right $right
+      set right $cross_left
+    } else {
+      set cross_left $left
+      set cross_right [expr {$left + $width}]
+      set left $cross_right
+    }
+  }
+  switch $region {
+    band1 { return [list [list $left [expr {$middle_top + $halo}] $right [expr {$north_bottom - $halo}]]] }
+    cross { return [list [list $cross_left [expr {$middle_top + $halo}] $cross_right [expr {$north_bottom - $halo}]]] }
+    band2 { return [list [list $band2_left [expr {$south_top + $halo}] $band2_right [expr {$middle_bottom - $halo}]]] }
+    centre1 {
+      set left [expr {[lindex [dict get $columns 1 north] 2] + $gap}]
+      set right [expr {[lindex [dict get $columns 2 north] 0] - $gap}]
+      return [list [list $left [expr {[lindex $decision 3] + $halo}] $right [$core yMax]]]
+    }
+    centre2 {
+      set left [expr {[lindex [dict get $columns 1 south] 2] + $gap}]
+      set right [expr {[lindex [dict get $columns 2 south] 0] - $gap}]
+      return [list [list $left [$core yMin] $right [expr {[lindex $decision 1] - $halo}]]]
+    }
+    west {
+      # The scheduler takes the west end of band 2, next to the smoothing units whose
+      # exponents it reads.
+      set right [expr {[lindex [dict get $columns 0 north] 0] + round($west_reach * $dbu)}]
+      lassign [dict get $columns 0 middle] - middle_bottom
+      lassign [dict get $columns 0 south] - - - south_top
+      return [list [list [$core xMin] [expr {$south_top + $halo}] $right [expr {$middle_bottom - $halo}]]]
+    }
+    east {
+      # The output queue takes the east end of band 1, where combine's results arrive.
+      set left [expr {[lindex [dict get $columns 3 north] 2] - round($east_reach * $dbu)}]
+      lassign [dict get $columns 3 middle] - - - middle_top
+      return [list [list $left [expr {$middle_top + $halo}] [$core xMax] [$core yMax]]]
+    }
+  }
+  error "place: unit region $region has no boxes"
+}
+
+# units of the registers, by name
+array set unit {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  foreach {pattern region} $unit_plan {
+    if {[regexp $pattern $name -> column]} {
+      set unit([$inst getId]) [list $region $column]
+      lappend queue $inst
+      break
+    }
+  }
+}
+puts "place: [llength $queue] registers and gates named in the unit plan"
+
+# Logic cells join the unit of the register that they feed, so a bus between two units is
+# cut at its registers. Logic that feeds no unit's register joins the unit that drives it, and
+# what is left follows the nearest register. Only nets of low fanout count.
+array set fanout {}
+foreach net [$block getNets] {
+  set fanout([$net getId]) [llength [$net getITerms]]
+}
+proc logic_cell {cell} {
+  return [expr {![info exists ::unit([$cell getId])] && ![[$cell getMaster] isBlock] && ![$cell isFixed] && [string match _* [$cell getName]]}]
+}
+proc spread_units {from to} {
+  global unit queue fanout unit_fanout
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set inst [lindex $queue $index]
+    if {$from eq "input" && [regexp $::unit_inputs_open [string map {\\ ""} [$inst getName]]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || $fanout([$net getId]) > $unit_fanout} continue
+      if {($from eq "input" && ![$iterm isInputSignal]) || ($from eq "output" && ![$iterm isOutputSignal])} continue
+      foreach other [$net getITerms] {
+        if {($to eq "output" && ![$other isOutputSignal]) || ($to eq "input" && ![$other isInputSignal])} continue
+        if {![logic_cell [$other getInst]]} continue
+        set unit([[$other getInst] getId]) $unit([$inst getId])
+        lappend queue [$other getInst]
+      }
+    }
+  }
+}
+spread_units input output
+spread_units output input
+spread_units any any
+puts "place: [llength $queue] cells in units"
+
+# fences for the first placement
+set groups {}
+foreach inst [$block getInsts] {
+  if {![info exists unit([$inst getId])]} continue
+  set key [join $unit([$inst getId]) _]
+  if {![dict exists $groups $key]} {
+    set region [odb::dbRegion_create $block $key]
+    $region setRegionType EXCLUSIVE
+    foreach box [unit_boxes {*}$unit([$inst getId])] {
+      odb::dbBox_create $region {*}$box
+    }
+    dict set groups $key [odb::dbGroup_create $region $key]
+  }
+  [dict get $groups $key] addInst $inst
+}
+
 # global placement
+# Every unit is placed in its fence, the pins are placed by it, and the cells are placed again
+# behind the pins. The fences then go, so that repair and legalization may use any row.
 global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance [expr {$edge_margin + $macro_halo}]
-global_placement -timing_driven -density $place_density
+global_placement -incremental -density $place_density
+foreach {key group} $groups {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # standard-cell area, sampled every 20 um
 set sample [expr {20 * $dbu}]
@@ -44,6 +205,7 @@ foreach point [lsort -integer -index 0 [lsort -integer -index 1 $samples]] {
 }
 
 # extra clusters beside the accept register and the status logic
+set beside {}
 foreach pattern $spare_beside {
   set found 0
   set sum_x 0
@@ -56,43 +218,53 @@ foreach pattern $spare_beside {
     incr found
   }
   if {$found == 0} { error "place: no instance matches $pattern for its spare cluster" }
-  lappend sites [list [expr {$sum_x / $found}] [expr {$sum_y / $found}]]
+  lappend beside [list [expr {$sum_x / $found}] [expr {$sum_y / $found}]]
 }
 
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} { set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}] }
+# Copies of the grid's clusters make up the spare share of the rows, the area that the spare
+# coverage check divides by.
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
-set cluster_area 0
-foreach name [concat $spare_cells $spare_tie] {
-  set master [$db findMaster $name]
-  set cluster_area [expr {$cluster_area + double([$master getWidth]) * [$master getHeight]}]
+proc cells_area {names} {
+  set area 0
+  foreach name $names {
+    set master [$::db findMaster $name]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
 }
-set copies [expr {int(ceil($spare_share * $cell_area / ([llength $sites] * $cluster_area)))}]
+set copies [expr {int(ceil($spare_share * $row_area / ([llength [concat $sites $beside]] * [cells_area $spare_cells])))}]
 
+# Each cluster has a tie cell below it, which drives every spare input, and its copies in the
+# rows above, each copy centred on the site.
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set copy_width [expr {round($cluster_area / $row_height)}]
 set spares {}
-set index 0
-foreach site $sites {
-  lassign $site x y
+set spare_area 0
+proc spare_cluster {index x y cells copies} {
+  global db block spare_tie clock_net scan_enable row_height spares spare_area
+  set width [expr {round([cells_area $cells] / $row_height)}]
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${index}_tie]
-  $tie setLocation [expr {$x - $copy_width / 2}] [expr {$y - $row_height}]
+  $tie setLocation [expr {$x - $width / 2}] [expr {$y - $row_height}]
   $tie setPlacementStatus PLACED
   set low [odb::dbNet_create $block spare_${index}_low]
   [$tie findITerm LO] connect $low
   lappend spares $tie
+  set serial 0
   for {set copy 0} {$copy < $copies} {incr copy} {
-    set left [expr {$x - $copy_width / 2}]
-    foreach name $spare_cells {
+    set left [expr {$x - $width / 2}]
+    foreach name $cells {
       set master [$db findMaster $name]
-      set inst [odb::dbInst_create $block $master spare_${index}_[regsub {^sky130_fd_sc_hd__} $name {}]_$copy]
+      set inst [odb::dbInst_create $block $master spare_${index}_[regsub {^sky130_fd_sc_hd__} $name {}]_$serial]
+      incr serial
       $inst setLocation $left [expr {$y + $copy * $row_height}]
       $inst setPlacementStatus PLACED
       set left [expr {$left + [$master getWidth]}]
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
@@ -106,11 +278,30 @@ foreach site $sites {
       lappend spares $inst
     }
   }
+}
+
+set index 0
+foreach site [concat $sites $beside] {
+  spare_cluster $index {*}$site $spare_cells $copies
+  incr index
+}
+
+# respin group
+# The first change of respin A1 compares combine's 34-bit Q with a constant and carries the
+# result to the accept register through spare flops. Its group stands in the channel beside
+# the decision memory, half way between combine above and validate below. Each of its rows
+# has a tie cell of its own: one tie for all 200 inputs broke the slew limit.
+lassign [dict get $columns 1 middle] - - west_edge
+set respin_x [expr {($west_edge + [lindex $decision 0]) / 2}]
+set respin_y [expr {([lindex $decision 1] + [lindex $decision 3]) / 2}]
+for {set row 0} {$row < $respin_rows} {incr row} {
+  spare_cluster $index $respin_x [expr {$respin_y + 2 * $row * $row_height}] $respin_row 1
   incr index
 }
 global_connect
 hook spares
-puts [format "place: %d spare clusters of %d copies, %.2f%% of the cell area" [llength $sites] $copies [expr {100.0 * [llength $sites] * $copies * $cluster_area / $cell_area}]]
+puts [format "place: %d spare clusters of %d copies and the respin group, %.2f%% of the row area" \
+  [llength [concat $sites $beside]] $copies [expr {100.0 * $spare_area / $row_area}]]
 
 # Spare gates and their ties are kept from repair and dead-logic removal. Spare flops stay
 # free, because the clock tree builder refuses a sink under dont_touch.
@@ -125,13 +316,21 @@ foreach index [lsort -integer -unique [lmap inst $spares { lindex [split [$inst 
 
 # scan chains
 # Flops are ordered along a serpentine of 50 um stripes and cut into equal chains. The reset
-# synchronizer's two stages stay adjacent, so no chain ends on the first stage.
+# synchronizer's two stages stay adjacent, so no chain ends on the first stage. Flops in the
+# channels of the middle row join the stripe at the edge of the nearer band, so the chains
+# cross between the bands once and not along every stripe of the middle row.
 set stripe [expr {50 * $dbu}]
+set middle_spans [lmap column [dict keys $columns] { dict get $columns $column middle }]
+set middle_low [tcl::mathfunc::min {*}[lmap span $middle_spans { lindex $span 1 }]]
+set middle_high [tcl::mathfunc::max {*}[lmap span $middle_spans { lindex $span 3 }]]
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
   if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
   lassign [$inst getLocation] x y
+  if {$y > $middle_low && $y < $middle_high} {
+    set y [expr {$y - $middle_low < $middle_high - $y ? $middle_low - 1 : $middle_high}]
+  }
   set band [expr {$y / $stripe}]
   lappend flops [list $band [expr {$band % 2 ? -$x : $x}] $inst]
 }
@@ -206,6 +405,29 @@ set direct [llength [$scan_enable getITerms]]
 if {$direct > $scan_en_fanout} { error "place: scan_en still drives $direct pins directly" }
 puts "place: scan_en drives $direct pins directly"
 
+# port buffers
+# Sign-off wants a buffer between every switching port and the logic. buffer_ports passes
+# over an input whose net already feeds a repair buffer (rst_n behind the scan_en repair), so
+# such an input gets its buffer here.
+buffer_ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  if {[$bterm getName] eq "clk"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match *buf_* [$first getName]]} continue
+  insert_buffer -net [string map {[ \\[ ] \\]} [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer
+  puts "place: [$bterm getName] buffered apart"
+}
+
+# Timing repair took the reset input's buffer out to gain time on the reset tree, and sign-off
+# then found rst_n without one. The reset has time to spare, so its buffer is kept.
+set reset_loads [[[$block findBTerm rst_n] getNet] getITerms]
+if {[llength $reset_loads] != 1} { error "place: rst_n has no buffer of its own" }
+set_dont_touch [get_cells [[[lindex $reset_loads 0] getInst] getName]]
+
 # legal placement and timing repair
 detailed_placement
 estimate_parasitics -placement
@@ -224,52 +446,65 @@ report_tns -max >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 
-# utilization by region: the two bands, the centre column in each macro row, and the lane gaps
-set rows_y {}
-set stores_x {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend rows_y [list [$box yMin] [$box yMax]]
-  if {[string match *bank_a* [$inst getName]]} { lappend stores_x [list [$box xMin] [$box xMax]] }
+# utilization by unit box
+# Each unit box shows the area of its rows, of all cells in it, and of its own unit's cells,
+# with the share of the unit that stayed inside. Cells outside every box count as free.
+proc box_of {x y} {
+  foreach {key boxes} $::unit_box_list {
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { return $key }
+    }
+  }
+  return free
 }
-set rows_y [lsort -integer -index 0 $rows_y]
-set south_top [lindex $rows_y 0 1]
-set north_bottom [lindex $rows_y end 0]
-set middle_bottom [tcl::mathfunc::max {*}[lmap span $rows_y { expr {[lindex $span 0] > $south_top && [lindex $span 1] < $north_bottom ? [lindex $span 0] : $south_top} }]]
-set middle_top [tcl::mathfunc::min {*}[lmap span $rows_y { expr {[lindex $span 0] > $south_top && [lindex $span 1] < $north_bottom ? [lindex $span 1] : $north_bottom} }]]
-set stores_x [lsort -integer -index 0 $stores_x]
-set centre_left [lindex $stores_x 1 1]
-set centre_right [lindex $stores_x 2 0]
-
-proc region {x y} {
-  if {$y > $::south_top && $y < $::middle_bottom} { return "band 2" }
-  if {$y > $::middle_top && $y < $::north_bottom} { return "band 1" }
-  set row [expr {$y <= $::south_top ? "south" : $y >= $::north_bottom ? "north" : "middle"}]
-  if {$x > $::centre_left && $x < $::centre_right} { return "centre $row" }
-  return "gaps $row"
+set unit_box_list {}
+foreach key [lsort [dict keys $groups]] {
+  lassign [split $key _] region column
+  lappend unit_box_list $key [unit_boxes $region $column]
 }
-
-array set region_rows {}
-array set region_cells {}
+array set rows_in {}
+array set cells_in {}
+array set own_in {}
+array set own_all {}
+set rows_in(free) 0
 foreach row [$block getRows] {
-  set box [$row getBBox]
-  set name [region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set region_rows($name) [expr {([info exists region_rows($name)] ? $region_rows($name) : 0) + double([$box dx]) * [$box dy]}]
+  set row_box [$row getBBox]
+  set rows_in(free) [expr {$rows_in(free) + double([$row_box dx]) * [$row_box dy]}]
+  foreach {key boxes} $unit_box_list {
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set dx [expr {min($x2, [$row_box xMax]) - max($x1, [$row_box xMin])}]
+      set dy [expr {min($y2, [$row_box yMax]) - max($y1, [$row_box yMin])}]
+      if {$dx <= 0 || $dy <= 0} continue
+      set rows_in($key) [expr {([info exists rows_in($key)] ? $rows_in($key) : 0) + double($dx) * $dy}]
+      set rows_in(free) [expr {$rows_in(free) - double($dx) * $dy}]
+    }
+  }
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set box [$inst getBBox]
-  set name [region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set region_cells($name) [expr {([info exists region_cells($name)] ? $region_cells($name) : 0) + double([$master getWidth]) * [$master getHeight]}]
+  set key [box_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set cells_in($key) [expr {([info exists cells_in($key)] ? $cells_in($key) : 0) + $area}]
+  if {[info exists unit([$inst getId])]} {
+    set own [join $unit([$inst getId]) _]
+    set own_all($own) [expr {([info exists own_all($own)] ? $own_all($own) : 0) + $area}]
+    if {$own eq $key} { set own_in($own) [expr {([info exists own_in($own)] ? $own_in($own) : 0) + $area}] }
+  }
 }
 set square [expr {double($dbu) * $dbu}]
 set table [open $build_dir/place_regions.rpt w]
-puts $table [format "%-14s %12s %12s %8s" region rows_um2 cells_um2 percent]
-foreach name [lsort [array names region_rows]] {
-  set cells [expr {[info exists region_cells($name)] ? $region_cells($name) : 0}]
-  puts $table [format "%-14s %12.0f %12.0f %8.1f" $name [expr {$region_rows($name) / $square}] [expr {$cells / $square}] [expr {100 * $cells / $region_rows($name)}]]
+puts $table [format "%-10s %10s %10s %7s %10s %7s" box rows_um2 cells_um2 percent unit_um2 inside]
+foreach key [concat [lsort [dict keys $groups]] free] {
+  set rows [expr {[info exists rows_in($key)] ? $rows_in($key) : 0}]
+  set cells [expr {[info exists cells_in($key)] ? $cells_in($key) : 0}]
+  set own [expr {[info exists own_all($key)] ? $own_all($key) : 0}]
+  set inside [expr {[info exists own_in($key)] ? $own_in($key) : 0}]
+  puts $table [format "%-10s %10.0f %10.0f %7.1f %10.0f %7.1f" $key [expr {$rows / $square}] [expr {$cells / $square}] \
+    [expr {$rows > 0 ? 100 * $cells / $rows : 0}] [expr {$own / $square}] [expr {$own > 0 ? 100 * $inside / $own : 0}]]
 }
 close $table
 

@@ -3,9 +3,10 @@
 source flow/load.tcl
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $layout_sdc
 set_propagated_clock [all_clocks]
 source $wire_rc
+hook rc
 set_dont_use $dont_use
 set_placement_padding -masters $spare_tie -left 1 -right 1
 

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 read_db $build_dir/pdn.odb
-read_sdc $sdc_file
+read_sdc $layout_sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -51,6 +51,17 @@ if {$swapped == 0} {
 }
 global_connect
 puts "scan_swap: $swapped flip-flops now scan flops"
+
+# cells kept out of the layout
+# Each one takes the master that stands for it, which has the same pins.
+set replaced 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $layout_replacements $name]} continue
+  $inst swapMaster [$db findMaster [dict get $layout_replacements $name]]
+  incr replaced
+}
+puts "scan_swap: $replaced cells replaced by their stand-ins"
 
 # utilization at the start of placement
 set row_area 0

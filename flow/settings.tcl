@@ -21,25 +21,34 @@ set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "bui
 set view_dir $build_dir/views
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/wimble_chest.v"}]
 set sdc_file constraints/wimble_chest_flow.sdc
+# The layout stages read the flow constraints with the test ports given shift timing.
+set layout_sdc constraints/wimble_chest_layout.sdc
 set top wimble_chest
 set threads 8
 
-set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
+# Every npc.2 marker of the first whole sign-off run lay at an and2_0 beside its neighbour, so
+# the layout uses and2_1 in its place.
+set layout_replacements {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
 
 # supplies
 set power_net vccd1
 set ground_net vssd1
 
 # floorplan
-set target_utilization 0.55
+# Band heights, lane gaps and the ends follow from the logic of one antenna column
+# (wimble_chest layout flow, Sizing the bands), and the utilization from them.
+set target_utilization 0.34
 set utilization_tolerance 0.03
 set edge_margin 15.0
 set core_margin 5.0
 set macro_halo 10.0
-set lane_gap 40.0
-set centre_width 540.0
-# 165 um gives 55% of the rows at the start of placement for the first four-lane netlist
-set band_height 165.0
+set west_end 80.0
+set east_end 25.0
+set lane_gap 80.0
+set centre_width 480.0
+set band1_height 220.0
+set band2_height 340.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -74,7 +83,36 @@ set strap5_pitch 108.8
 set feed_length 6.0
 
 # placement
-set place_density 0.62
+# The fences of band 2 are fuller than this and are filled evenly. Elsewhere the cells spread
+# over half the rows, which leaves the wires into combine room in band 1.
+set place_density 0.5
+# Register names give the unit, the first matching pattern its region; the column is the
+# antenna's. Logic cells join a unit through nets of at most unit_fanout pins.
+set unit_plan {
+  {^gen_lane\[(\d)\]\.u_lane\.sample_delay} cross
+  {^gen_lane\[(\d)\]\.u_lane\.(u_forward|shift_|exponent_pipe|min_exponent_pipe|gen_output\[\d+\]\.bank_forward)} band1
+  {^gen_lane\[(\d)\]\.u_lane\.} band2
+  {^gen_antenna\[(\d)\]\.u_smooth\.(mantissa_pipe|tag_pipe|writing_pipe)} cross
+  {^gen_antenna\[(\d)\]\.u_smooth\.u_estimate\.(read_data1|gen_read1)} band1
+  {^gen_antenna\[(\d)\]\.u_smooth\.} band2
+  {^gen_antenna\[(\d)\]\.u_store\.u_bank_b\.} band2
+  {^gen_antenna\[(\d)\]\.u_store\.} band1
+  {^u_combine\.} centre1
+  {^u_validate\.} centre2
+  {^u_scheduler\.} west
+  {^u_out_queue\.} east
+}
+set unit_fanout 32
+# The output queue registers the soft values that combine forms on the way across, so that
+# logic stays with combine and the queue takes no logic from its inputs.
+set unit_inputs_open {^u_out_queue\.}
+# The scheduler reaches 20 um into column 0 and the output queue 220 um into column 3.
+set west_reach 20.0
+# The two western antennas cross between the bands east of their column, the two eastern ones
+# west of it, so that each middle-row channel next to a column carries one antenna.
+set crossing_side {right right left left}
+set crossing_width 220.0
+set east_reach 220.0
 set spare_reach 100.0
 set spare_share 0.02
 set spare_cells {
@@ -83,7 +121,20 @@ set spare_cells {
 }
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_beside {*u_validate*accept* *u_scheduler*_error*}
+# Respin group: a 34-bit comparison with a constant takes about 70 two-input gates, and the
+# result needs up to 12 flops on its way to the accept stage.
+set respin_row {
+  sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
+  sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
+  sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
+  sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
+  sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2
+  sky130_fd_sc_hd__mux2_2
+  sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+}
+set respin_rows 6
 set scan_en_fanout 24
+set port_buffer sky130_fd_sc_hd__buf_2
 
 # clock tree
 # Clusters of 40 sinks within 120 um and trunk buffers of drive 16 halved the tree's depth
@@ -112,3 +163,12 @@ set decap_cells {
   sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 }
+
+# ECO
+# The ECO repairs on extracted wires, so it keeps less hold in hand than the stages before it,
+# and a little setup for the wires that its own cells add.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+# Sign-off read two slews 3 and 5 ps over the limit that the stage's own extraction met, so
+# the ECO keeps 5% of every slew and load limit in hand.
+set eco_slew_margin 5

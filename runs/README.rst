@@ -38,3 +38,63 @@ estimated parasitics, unless the note names a sign-off run.
      - 0
      - 815,770 synthesized
      - first pass; placement met timing, routing did not; whole sign-off run on it
+   * - r03
+     - 8de6126 with the unit plan
+     - placement
+     - 0.00
+     - 0.00
+     - n/a
+     - 17,837 to 1,169 at placement
+     - n/a
+     - 923,864 at the start of placement
+     - units fenced by band and column; bands, gaps and ends sized from the logic of one antenna
+   * - r04
+     - as r03, clock tree to ECO
+     - GDS
+     - +0.010 (sign-off)
+     - 0.00
+     - +0.113 (sign-off)
+     - 1,169 at placement
+     - 0
+     - 1,132,628 after the clock tree
+     - sign-off pd_1: slack and clocks pass; 2 slew misses and 9 unbuffered ports
+   * - r05
+     - as r04, port buffers, limits repaired behind the hold cells
+     - GDS
+     - +0.027 (sign-off)
+     - 0.00
+     - +0.138 (sign-off)
+     - 2,487 at placement
+     - 0
+     - 1,140,075 after the clock tree
+     - sign-off pd_2: slack, electrical and clocks pass; 3,499 hold cells in the ECO
+   * - r06
+     - as r05, ECO hold margin 0.05 ns, and2_1 for and2_0
+     - GDS
+     - +0.025 (sign-off)
+     - 0.00
+     - +0.106 (sign-off)
+     - 2,290 at placement
+     - 0
+     - 1,145,347 after the clock tree
+     - sign-off pd_3: 806 hold cells in place of 3,499; rst_n lost its buffer in repair
+   * - r07
+     - as r06, reset buffer kept
+     - GDS
+     - +0.071 (sign-off)
+     - 0.00
+     - +0.093 (sign-off)
+     - 2,315 at placement
+     - 0
+     - 1,141,178 after the clock tree
+     - sign-off pd_4: every port buffered; 63 respin-group inputs over the slew limit on one tie
+   * - r08
+     - as r07, one tie for each row of the respin group
+     - GDS
+     - +0.123 (sign-off)
+     - 0.00
+     - +0.108 (sign-off)
+     - 2,117 at placement
+     - 0
+     - 1,149,670 after the clock tree
+     - sign-off pd_5: slack and clocks pass; 2 pins 3 and 5 ps over the slew limit

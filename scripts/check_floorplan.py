@@ -391,8 +391,8 @@ def check_scan(checker, settings, layout, masters):
             while frontier and next_net is None and not ended:
                 current = frontier.pop()
                 for component, pin in loads[current]:
-                    if component == "PIN" and pin == "scan_out[%d]" % chain:
-                        ended = True
+                    if component == "PIN":
+                        ended = ended or pin == "scan_out[%d]" % chain
                     elif component in flops and pin == "SCD":
                         if component in seen:
                             broken.append("%s is in two chains" % component)

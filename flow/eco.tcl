@@ -1,0 +1,128 @@
+# ECO: last setup, hold and slew repairs on the routed layout
+
+source flow/load.tcl
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $layout_sdc
+set_propagated_clock [all_clocks]
+source $wire_rc
+hook rc
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_placement_padding -masters $spare_tie -left 1 -right 1
+
+set block [ord::get_db_block]
+
+# parasitics
+# Sign-off's own extraction of the routed layout is read where ECO_PARASITICS names the folder
+# that holds it, else the extraction stage's.
+set parasitics [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne "" ? $::env(ECO_PARASITICS) : ""}]
+foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+  read_spef -corner $corner [expr {$parasitics ne "" ? "$parasitics/$name.spef" : "$build_dir/route_$corner.spef"}]
+}
+
+set report $build_dir/eco.rpt
+report_wns -max > $report
+report_tns -max >> $report
+report_wns -min >> $report
+report_tns -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# cells and nets before the repair
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+array set master_before {}
+array set place_before {}
+array set pins_before {}
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+  set place_before([$inst getName]) [$inst getLocation]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# repair
+# Pins are not swapped and logic is not rebuilt, so only new and resized cells change the
+# wiring.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+
+# Hold cells on long nets can break the slew limit, so the limits are repaired once more and
+# hold is checked behind them.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -hold -hold_margin 0 -skip_pin_swap
+
+# Cells that kept their master are locked while the rows are legalized, so that only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The wires of every net whose pins changed, moved or are new are taken out for the router.
+array set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists place_before($name)] || $place_before($name) ne [$inst getLocation]} {
+    set moved($name) 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[info exists moved([[$iterm getInst] getName])]} { set changed 1; break }
+    }
+  }
+  if {!$changed || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# antennas and detailed route
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $build_dir/eco_drc.rpt
+check_antennas -report_file $build_dir/eco_antennas.rpt
+
+# fill
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+check_placement
+
+write_db $build_dir/eco.odb
+
+# reports after the repair
+# The database is written, so extraction may drop the router's patches here.
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  write_spef $build_dir/eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+report_wns -max >> $report
+report_tns -max >> $report
+report_wns -min >> $report
+report_tns -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 >> $report
