@@ -53,6 +53,7 @@ if step flow "" make finish; then
   step floorplan "" make check-floorplan
   step floorplan_bad "" make check-floorplan-bad
   step signoff_early "" make signoff-early
+  step signoff_slack "" make signoff-slack
   step spare_coverage spare_coverage make check-spares
   step scan_flush "" make check-scan-flush
   step equivalence "" make equiv
