@@ -505,6 +505,65 @@ Every flip-flop becomes a scan flop, and 16 chains are stitched by location
 after the first global placement. ``scan_en`` is buffered as a tree. The chains
 share one clock, so no lockup latches are needed.
 
+Floorplan
+---------
+
+The macros stand in three rows of four lane columns, antennas 0 and 1 west of
+a centre column and antennas 2 and 3 east of it. The north row holds symbol
+store A of each antenna with port 0 facing down into band 1, the middle row
+the estimate memories and, in the centre column, the decision memory, and the
+south row symbol store B, mirrored so that port 0 faces up into band 2. The
+decision memory is mirrored too, so its write port meets combine in band 1 and
+its read port meets validate in band 2. No macro is rotated, because their met4
+supply bars must cross the horizontal met5 straps.
+
+Each antenna's logic stays in its own column. Band 1 holds the forward path,
+which store A and the estimate read port feed, and band 2 the return path and
+the smoothing unit, which read store B and write the estimate memory. Combine
+sits in the centre of band 1, validate and the accept register in the centre
+of band 2, the scheduler at the west end of band 2 and the output queue at the
+east end of band 1. Only delay-line registers cross between the bands, each
+antenna through the channel of the middle row beside its column.
+
+The bands are sized from one antenna's logic, measured at the start of
+placement with every flop counted as its scan twin. Band 2 must hold
+128,000 um2. At 57% density, which leaves room for the 7 to 10 points that
+repair, hold cells and the clock tree add, a column 743 um wide needs::
+
+   128,000 / 0.57 / 0.983 / 743 um + 2 x 10 um halo = 328 um, so 340 um
+
+Band 1 holds only 64,000 um2 per column but carries about 500 nets into
+combine at the edge of the centre column, and 220 um gives about 620 tracks.
+Each middle-row channel carries one antenna's 150 to 190 crossing wires, so
+the lane gaps are 80 um (about 185 tracks of met2 and met4). The centre column
+is 480 um, the decision memory and its halos. The outline follows::
+
+   width   80 + 4 x 683.1 + 480 + 4 x 80 + 25         = 3637.68 um on the site grid
+   height  15 + 416.54 + 340 + 446.46 + 220 + 416.54 + 15 = 1879.52 um with row lifts
+
+The die is 6.84 mm2 (1.94:1). Its rows hold 2.84 mm2, and the cells, spares and
+taps fill 34.2% of them at the start of placement, not the 55% that the
+requirements plan for. The first floorplan had 55% (3462.88 x 1653.76 um,
+bands of 165 um), and its bands could not hold a column's logic: the placer
+spread the lanes over the centre column and the routed layout missed the clock
+by 3.4 ns. The rows that the three-row arrangement leaves free beside the north
+and south rows of the centre column hold most of the difference. Every macro
+keeps a 10 um halo and at least 15 um to the die edge, and each macro row's top
+edge lies 0.8 um above a multiple of 6.9 um, where the router reaches the SRAM
+pins cleanly.
+
+Power and clock plan
+--------------------
+
+The grid has met1 rails along the rows, met4 straps in pairs on a 54.9 um
+pitch (a pair on the centre of every lane gap) and horizontal met5 straps
+3.2 um wide on a 108.8 um pitch across the whole block, crossing every macro's
+met4 supply bars. The met5 straps belong to the chip grid and are fed at both
+ends on the block edge. The clock enters at the south edge below the centre
+column and reaches every register, clock gate and the 18 SRAM clock pins in
+use through one tree. Port budgets count from the tree's mean arrival, so its
+depth costs no slack at the ports.
+
 Metal-only respin A1
 --------------------
 

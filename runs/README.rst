@@ -98,3 +98,13 @@ estimated parasitics, unless the note names a sign-off run.
      - 0
      - 1,149,670 after the clock tree
      - sign-off pd_5: slack and clocks pass; 2 pins 3 and 5 ps over the slew limit
+   * - r09
+     - as r08, ECO with 5% of the slew limit in hand, on sign-off's parasitics
+     - GDS
+     - +0.068 (sign-off)
+     - 0.00
+     - +0.119 (sign-off)
+     - 2,117 at placement
+     - 0
+     - 1,160,918 final
+     - sign-off pd_6: slack and electrical pass, only the pending rows of r02 left
