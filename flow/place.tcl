@@ -363,6 +363,7 @@ proc output_net {inst pin} {
   return $net
 }
 
+set tied_outputs {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $order [lindex $starts $chain] [expr {[lindex $starts [expr {$chain + 1}]] - 1}]]
   set input [$block findBTerm "scan_in\[$chain\]"]
@@ -379,9 +380,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $scan_data connect $source
     set source [output_net $inst Q]
   }
+  set tied [$output getNet]
   $output disconnect
   $output connect $source
+  lappend tied_outputs $tied
   puts "place: scan chain $chain holds [llength $members] flops"
+}
+
+# buffers left without loads by the stitched scan outputs
+# Synthesis drove each scan_out low through a buffer. Once the port has moved to the chain's
+# end, that buffer drives a net that keeps the port's name, and written out the two would
+# merge into one net with two drivers, so the buffer and its net are removed.
+foreach net $tied_outputs {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} continue
+  foreach inst $drivers {
+    if {![string match *buf* [[$inst getMaster] getName]] && ![string match *conb* [[$inst getMaster] getName]]} continue
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
 }
 
 # ties left without loads by the stitched scan outputs
@@ -393,6 +419,11 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}] }
   }
   if {$loads == 0} { odb::dbInst_destroy $inst }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
 }
 
 # scan_en tree
