@@ -108,3 +108,13 @@ estimated parasitics, unless the note names a sign-off run.
      - 0
      - 1,160,918 final
      - sign-off pd_6: slack and electrical pass, only the pending rows of r02 left
+   * - r10
+     - committed flow, scan_out buffers removed
+     - GDS
+     - +0.061 (sign-off)
+     - 0.00
+     - +0.114 (sign-off)
+     - see r03 to r09
+     - 0
+     - 82,288 synthesized
+     - sign-off r10: structure, slack, electrical, clocks, routing pass; 11 antenna nets

@@ -9,28 +9,33 @@ are remodulated into a raw estimate per antenna, which is validated against the
 previous symbol and smoothed into the estimate memory. It is one flat sky130hd
 block at 108 MHz with 13 SRAM macros and about 82,000 cells.
 
-![Layout of the first routed pass](doc/layout.png)
+![Layout of r10](doc/layout.png)
 
-**Status: not signed off.** The design reaches GDS, and one whole sign-off run
-has been made on it; the misses are listed in `signoff/pending`.
+**Status: not signed off.** The design reaches GDS from a clean checkout, and
+sign-off's timing, electrical, clock, structure and routing checks pass on the
+layout that the committed flow builds (r10). Eleven nets over their antenna
+ratio, the figures not yet recorded from a whole run of r10, and the
+utilization against the planned 55% stay open in `signoff/pending`. The last
+whole sign-off run was made on r09.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 108 MHz (9.259 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty | setup -2.86 ns at ss (769 endpoints), -0.43 ns at tt | r02, sign-off |
-| Hold | met at ff, 0.05 ns uncertainty | +0.056 ns at ff | r02, sign-off |
-| Scan shift mode | 25 MHz | setup +12.7 ns at ss; rst_n removal -1.04 ns (shift constraint corrected since) | r02, sign-off |
+| Clock | 108 MHz (9.259 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.061 ns at ss | r10, sign-off |
+| Hold | met at ff, 0.05 ns uncertainty | +0.114 ns at ff | r10, sign-off |
+| Scan shift mode | 25 MHz | setup and hold met | r10, sign-off |
 | Latency | at most 10 cycles | 9 cycles | bench, workload |
 | Throughput | 364 beats per 864-cycle symbol period | 364 cycles per period | bench, workload |
-| Size | about 84,000 cells | 82,270 synthesized | r02, sign-off |
-| Static IR drop | 3% per rail | 1.35% (estimate: SRAM power from the specification's figures) | r02, sign-off |
-| Power | none | 235 mW on the workload (estimate) | r02, sign-off |
-| Routing layers | met1 to met4, met5 for supply only | met1 to met4 | r02, sign-off |
-| DRC, LVS | clean | LVS clean; 99 npc.2 markers | r02, sign-off |
-| Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 1.27%, reach met | r02, spare coverage script |
-| Utilization | 55% at the start of placement | 55.1% | r02 |
-| Outline | about 2:1, west to east | 3462.88 x 1653.76 um (5.73 mm2) | r02, sign-off |
+| Size | about 84,000 cells | 82,288 synthesized | r10 |
+| Port-register skew | within 2% of the period or 300 ps of the mean arrival | 185 ps | r10, sign-off |
+| Static IR drop | 3% per rail | see the r09 whole run (estimate: SRAM power from the specification's figures) | r09, sign-off |
+| Routing layers | met1 to met4, met5 for supply only | met1 to met4, no router violation | r10, sign-off |
+| Antennas | none | 11 nets over their met4 side-area ratio | r10, sign-off |
+| DRC, LVS | clean | see the r09 whole run | r09, sign-off |
+| Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 2.35%, reach met; 18-flop respin group | r10, spare coverage script |
+| Utilization | 55% at the start of placement | 34.2% (bands sized to each antenna's logic) | r10 |
+| Outline | about 2:1, west to east | 3637.68 x 1879.52 um (6.84 mm2, 1.94:1) | r10 |
 
 Figures at the slow corner that touch the SRAMs are estimates, because the
 macros have typical timing and power views only.
@@ -67,5 +72,5 @@ The test command of this repository is `make ci`.
 | `runs/` | table of runs and their records |
 | `scripts/` | own checks and continuous integration |
 
-Figures in this file come from commit 8de6126 (r02) unless the run column says
-otherwise.
+Figures in this file come from the runs named in the table; `runs/` holds their
+records, and r10 is the layout of the commit that carries this README.
