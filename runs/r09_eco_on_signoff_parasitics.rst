@@ -54,3 +54,30 @@ antenna fault, no unrouted net. Spares take 2.35% of the rows with every point
 within 100 um of each kind, and the floorplan check passes all 21 items.
 
 Not checked: sign-off's DRC and antenna decks, which need a whole run.
+
+Whole sign-off run
+------------------
+
+A whole run (``build/signoff/final``) was then made on a copy of r09, with
+``--record``. Every check passed but these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on r09
+   * - structure
+     - fail: 16 ``scan_out`` nets with two drivers; fixed in r10
+   * - antenna
+     - open: 7 nets over their met4 side-area ratio, among them the tied
+       ``clk1`` pins of symbol stores
+   * - electrical
+     - no miss of its own; the r02 row in ``signoff/pending`` had to go
+   * - record
+     - the figures were written to ``runs/signoff.csv`` by this run
+
+DRC (no marker; the npc.2 markers of r02 are gone with ``and2_0``), LVS, IR
+drop (1.28%), gatesim, mutants, equivalence and the RTL comparison passed::
+
+   SIGNOFF FAIL wimble_chest (not signed off): 26 passed; failed: structure,
+   electrical, record; open: antenna

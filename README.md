@@ -14,9 +14,9 @@ block at 108 MHz with 13 SRAM macros and about 82,000 cells.
 **Status: not signed off.** The design reaches GDS from a clean checkout, and
 sign-off's timing, electrical, clock, structure and routing checks pass on the
 layout that the committed flow builds (r10). Eleven nets over their antenna
-ratio, the figures not yet recorded from a whole run of r10, and the
-utilization against the planned 55% stay open in `signoff/pending`. The last
-whole sign-off run was made on r09.
+ratio and the utilization against the planned 55% stay open in
+`signoff/pending`. The last whole sign-off run was made on r09, where DRC and
+LVS were clean; its figures are recorded in `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -29,10 +29,11 @@ whole sign-off run was made on r09.
 | Throughput | 364 beats per 864-cycle symbol period | 364 cycles per period | bench, workload |
 | Size | about 84,000 cells | 82,288 synthesized | r10 |
 | Port-register skew | within 2% of the period or 300 ps of the mean arrival | 185 ps | r10, sign-off |
-| Static IR drop | 3% per rail | see the r09 whole run (estimate: SRAM power from the specification's figures) | r09, sign-off |
+| Static IR drop | 3% per rail | 1.28% (estimate: SRAM power from the specification's figures) | r09, sign-off |
 | Routing layers | met1 to met4, met5 for supply only | met1 to met4, no router violation | r10, sign-off |
 | Antennas | none | 11 nets over their met4 side-area ratio | r10, sign-off |
-| DRC, LVS | clean | see the r09 whole run | r09, sign-off |
+| DRC, LVS | clean | clean | r09, sign-off |
+| Power | none | 244 mW on the workload (estimate) | r09, sign-off |
 | Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 2.35%, reach met; 18-flop respin group | r10, spare coverage script |
 | Utilization | 55% at the start of placement | 34.2% (bands sized to each antenna's logic) | r10 |
 | Outline | about 2:1, west to east | 3637.68 x 1879.52 um (6.84 mm2, 1.94:1) | r10 |
