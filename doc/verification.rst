@@ -3,7 +3,7 @@ Verification
 
 The design is checked against a bit-exact reference model written from the
 specification before the RTL. The top-level testbench was written from the
-specification by an engineer who had not seen the RTL. It replays stimulus that
+specification alone, without reading the RTL. It replays stimulus that
 a generator builds through the model, and it compares every output beat bit for
 bit. The timing rules of the interface (latency, throughput, credits after a
 stall, reset) are checked by the testbench itself, because the model works in

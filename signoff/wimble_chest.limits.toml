@@ -76,3 +76,7 @@ max = 10
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 864
+
+[[goal]]
+figure = "die_area_um2"
+max = 5770000
