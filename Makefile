@@ -20,9 +20,13 @@ NETLIST := $(SYNTH_DIR)/wimble_chest$(if $(filter-out 4,$(LANES)),_lanes$(LANES)
 VIEWS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram).lib $(FLOW_DIR)/views/$(sram).lef)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(VIEWS) tools/tools.mk $(wildcard tools/hooks/*.tcl)
+# FLOW_SETTINGS may name a file of settings that overrides flow/settings.tcl for a trial layout.
+FLOW_SETTINGS ?=
+FLOW_BASE := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(VIEWS) tools/tools.mk $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := $(FLOW_BASE) $(FLOW_SETTINGS)
 
 export FLOW_BUILD := $(FLOW_DIR)
+export FLOW_SETTINGS
 export NETLIST
 export PDK_ROOT
 
@@ -58,7 +62,7 @@ $(FLOW_DIR)/views/%.lef: $(SRAM_DIR)/lef/%.lef
 	awk '/^ *PIN /{pin=1} /^ *END /{pin=0} {print} pin && /DIRECTION INPUT ;/{print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
 
 # synthesis
-$(eval $(call sum_rule,synth_lanes$(LANES),design.json $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON),LANES=$(LANES)))
+$(eval $(call sum_rule,synth_lanes$(LANES),design.json $(RTL) $(SYNTH_SCRIPT) $(FLOW_BASE),LANES=$(LANES)))
 $(NETLIST): $(SUMS)/synth_lanes$(LANES).sum
 	@mkdir -p $(@D)
 	$(call synthesize,$(LANES),$@,$(NETLIST:.v=.log))

@@ -71,11 +71,13 @@ proc lift_to_grid {bottom height} {
 }
 
 # lane columns, west to east
+# The centre column spans centre_width between antennas 1 and 2, and holds the decision memory
+# in the row that decision_row names.
 set lane_step [expr {$store_width + [dbu $lane_gap]}]
 set column_x [list [on_sites [dbu $west_end]]]
 lappend column_x [on_sites [expr {[lindex $column_x 0] + $lane_step}]]
-set centre_x [expr {[lindex $column_x 1] + $lane_step}]
-lappend column_x [on_sites [expr {$centre_x + [dbu $centre_width] + [dbu $lane_gap]}]]
+set centre_x [expr {[lindex $column_x 1] + $store_width}]
+lappend column_x [on_sites [expr {$centre_x + [dbu $centre_width]}]]
 lappend column_x [on_sites [expr {[lindex $column_x 2] + $lane_step}]]
 set decision_x [on_sites [expr {$centre_x + ([dbu $centre_width] - $decision_width) / 2}]]
 set die_width [expr {[lindex $column_x 3] + $store_width + [dbu $east_end]}]
@@ -84,9 +86,17 @@ set die_width [expr {int(ceil(double($die_width) / $site_width)) * $site_width}]
 # macro rows, south to north
 set south_y [lift_to_grid [dbu $edge_margin] $store_height]
 set estimate_y [lift_to_grid [expr {$south_y + $store_height + [dbu $band2_height]}] $store_height]
-set decision_y [lift_to_grid [expr {$south_y + $store_height + [dbu $band2_height]}] $decision_height]
-set middle_top [expr {max($estimate_y + $store_height, $decision_y + $decision_height)}]
+if {$decision_row eq "middle"} {
+  set decision_y [lift_to_grid [expr {$south_y + $store_height + [dbu $band2_height]}] $decision_height]
+  set middle_top [expr {max($estimate_y + $store_height, $decision_y + $decision_height)}]
+} else {
+  set middle_top [expr {$estimate_y + $store_height}]
+}
 set north_y [lift_to_grid [expr {$middle_top + [dbu $band1_height]}] $store_height]
+if {$decision_row eq "north"} {
+  # level with the stores' top edges, so the extra height reaches down into band 1
+  set decision_y [expr {$north_y + $store_height - $decision_height}]
+}
 set die_height [expr {$north_y + $store_height + [dbu $edge_margin]}]
 set die_height [expr {int(ceil(double($die_height) / $row_height)) * $row_height}]
 
@@ -113,14 +123,17 @@ foreach antenna {0 1 2 3} {
   put_macro [dict get $macros middle $antenna] $x $estimate_y R0
   put_macro [dict get $macros north $antenna] $x $north_y R0
 }
-put_macro [dict get $macros centre 0] $decision_x $decision_y MX
+# In the north row the decision memory faces its write port down to combine in band 1.
+put_macro [dict get $macros centre 0] $decision_x $decision_y [expr {$decision_row eq "north" ? "R0" : "MX"}]
 
 # channel blockages
 # Every net between the two bands runs through the channels of the middle row, the end strips
 # included. Global placement filled them with cells and routing overflowed at their mouths, so
 # they get soft blockages: the placer keeps out, while legalization may still put buffers and
 # spares there.
-set middle [lsort -integer -index 0 [lmap inst [concat [dict values [dict get $macros middle]] [dict values [dict get $macros centre]]] {
+set middle_row [dict values [dict get $macros middle]]
+if {$decision_row eq "middle"} { lappend middle_row [dict get $macros centre 0] }
+set middle [lsort -integer -index 0 [lmap inst $middle_row {
   set box [$inst getBBox]
   list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
 }]]
@@ -128,6 +141,9 @@ set middle_bottom [tcl::mathfunc::min {*}[lmap span $middle { lindex $span 2 }]]
 set middle_top_edge [tcl::mathfunc::max {*}[lmap span $middle { lindex $span 3 }]]
 set middle [concat [list [list 0 0 $middle_bottom $middle_top_edge]] $middle [list [list $die_width $die_width $middle_bottom $middle_top_edge]]]
 foreach left [lrange $middle 0 end-1] right [lrange $middle 1 end] {
+  if {!$channel_blockages} break
+  # With the decision memory in the north row, the middle row's centre holds logic.
+  if {[lindex $right 0] - [lindex $left 1] > [dbu $centre_width] - [dbu $macro_halo]} continue
   set bottom [expr {min([lindex $left 2], [lindex $right 2])}]
   set top [expr {max([lindex $left 3], [lindex $right 3])}]
   set blockage [odb::dbBlockage_create $block [lindex $left 1] $bottom [lindex $right 0] $top]

@@ -36,27 +36,61 @@ set gap [expr {round($lane_gap * $dbu)}]
 # unit boxes
 # Each antenna's units stay in its column: forward path and delay lines in band 1, return
 # path and smoothing in band 2. The delay lines take the end of band 1 next to the channel
-# through which the antenna's wires cross to band 2. Combine and validate take the centre
-# column above and below the decision memory, the scheduler the west end of band 2 and the
-# output queue the east end of band 1.
+# through which the antenna's wires cross to band 2. Antennas 1 and 2 reach centre_reach into
+# the centre column. Combine and validate take the centre column on either side of the
+# middle row's centre line (or above and below a decision memory in the middle row), and the
+# scheduler and output queue either the ends of the bands or the centre column's south row.
+set centre_left [expr {[lindex [dict get $columns 1 south] 2] + $halo}]
+set centre_right [expr {[lindex [dict get $columns 2 south] 0] - $halo}]
+set centre_middle [expr {($centre_left + $centre_right) / 2}]
+set centre_reach_dbu [expr {round($centre_reach * $dbu)}]
+lassign [dict get $columns 1 middle] - middle_low - middle_high
+set middle_centre [expr {($middle_low + $middle_high) / 2}]
+lassign [dict get $columns 1 south] - south_low - south_high
+set south_centre [expr {($south_low + $south_high) / 2}]
+lassign [dict get $columns 1 north] - north_low
+# Strips of rows beside a column's macros, out to the middle of the lane gap or the die edge,
+# from y_low to y_high. Columns 1 and 2 take none on the centre column's side.
+proc side_strips {column y_low y_high} {
+  global columns core halo gap
+  lassign [dict get $columns $column north] left - right
+  set strips {}
+  if {$column == 0} {
+    lappend strips [list [$core xMin] $y_low [expr {$left - $halo}] $y_high]
+  } elseif {$column != 2} {
+    lappend strips [list [expr {$left - $gap / 2}] $y_low [expr {$left - $halo}] $y_high]
+  }
+  if {$column == 3} {
+    lappend strips [list [expr {$right + $halo}] $y_low [$core xMax] $y_high]
+  } elseif {$column != 1} {
+    lappend strips [list [expr {$right + $halo}] $y_low [expr {$right + $gap / 2}] $y_high]
+  }
+  return [lmap strip $strips { if {[lindex $strip 2] - [lindex $strip 0] < 20 * $::dbu} continue; set strip }]
+}
+
 proc unit_boxes {region column} {
   global columns decision core halo gap dbu west_reach east_reach crossing_width crossing_side
+  global decision_row scheduler_place queue_place centre_left centre_right centre_middle centre_reach_dbu
+  global middle_low middle_high middle_centre south_high north_low validate_place south_centre side_strips
   if {$column ne ""} {
-    # A column reaches to the middle of the lane gaps beside it, and over the whole gap next
-    # to the centre column.
+    # A column reaches to the middle of the lane gaps beside it, and into the centre column.
     lassign [dict get $columns $column north] left north_bottom right
     lassign [dict get $columns $column middle] - middle_bottom - middle_top
     lassign [dict get $columns $column south] - - - south_top
     switch $column {
-      0 { set left [expr {$left + round($west_reach * $dbu)}]; set right [expr {$right + $gap / 2}] }
-      1 { set left [expr {$left - $gap / 2}]; set right [expr {$right + $gap}] }
-      2 { set left [expr {$left - $gap}]; set right [expr {$right + $gap / 2}] }
-      3 { set left [expr {$left - $gap / 2}]; set right [$core xMax] }
+      0 { set right [expr {$right + $gap / 2}] }
+      1 { set left [expr {$left - $gap / 2}]; set right [expr {$centre_left + $centre_reach_dbu}] }
+      2 { set left [expr {$centre_right - $centre_reach_dbu}]; set right [expr {$right + $gap / 2}] }
+      3 { set left [expr {$left - $gap / 2}] }
     }
+    if {$column == 0} {
+      set left [expr {$scheduler_place eq "west" ? [lindex [dict get $columns 0 north] 0] + round($west_reach * $dbu) : [$core xMin]}]
+    }
+    if {$column == 3} { set right [$core xMax] }
     set band2_left $left
     set band2_right $right
     if {$column == 0} { set left [$core xMin] }
-    if {$column == 3} { set right [expr {[lindex [dict get $columns 3 north] 2] - round($east_reach * $dbu)}] }
+    if {$column == 3 && $queue_place eq "east"} { set right [expr {[lindex [dict get $columns 3 north] 2] - round($east_reach * $dbu)}] }
     set width [expr {round($crossing_width * $dbu)}]
     if {[lindex $crossing_side $column] eq "right"} {
       set cross_left [expr {$right - $width}]
@@ -68,21 +102,52 @@ proc unit_boxes {region column} {
       set left $cross_right
     }
   }
+  set inner_left [expr {$centre_left + $centre_reach_dbu}]
+  set inner_right [expr {$centre_right - $centre_reach_dbu}]
   switch $region {
-    band1 { return [list [list $left [expr {$middle_top + $halo}] $right [expr {$north_bottom - $halo}]]] }
+    band1 {
+      set boxes [list [list $left [expr {$middle_top + $halo}] $right [expr {$north_bottom - $halo}]]]
+      if {$side_strips} {
+        lappend boxes {*}[side_strips $column [expr {$north_bottom - $halo}] [$core yMax]]
+      }
+      return $boxes
+    }
     cross { return [list [list $cross_left [expr {$middle_top + $halo}] $cross_right [expr {$north_bottom - $halo}]]] }
-    band2 { return [list [list $band2_left [expr {$south_top + $halo}] $band2_right [expr {$middle_bottom - $halo}]]] }
+    band2 {
+      set boxes [list [list $band2_left [expr {$south_top + $halo}] $band2_right [expr {$middle_bottom - $halo}]]]
+      if {$side_strips} {
+        lappend boxes {*}[side_strips $column [$core yMin] [expr {$south_top + $halo}]]
+      }
+      return $boxes
+    }
     centre1 {
-      set left [expr {[lindex [dict get $columns 1 north] 2] + $gap}]
-      set right [expr {[lindex [dict get $columns 2 north] 0] - $gap}]
-      return [list [list $left [expr {[lindex $decision 3] + $halo}] $right [$core yMax]]]
+      if {$decision_row eq "middle"} {
+        return [list [list $inner_left [expr {[lindex $decision 3] + $halo}] $inner_right [$core yMax]]]
+      }
+      set low [expr {$validate_place eq "south" ? $middle_low - $halo : $middle_centre}]
+      return [list \
+        [list $centre_left $low $centre_right [expr {$middle_high + $halo}]] \
+        [list $inner_left [expr {$middle_high + $halo}] $inner_right [expr {[lindex $decision 1] - $halo}]]]
     }
     centre2 {
-      set left [expr {[lindex [dict get $columns 1 south] 2] + $gap}]
-      set right [expr {[lindex [dict get $columns 2 south] 0] - $gap}]
-      return [list [list $left [$core yMin] $right [expr {[lindex $decision 1] - $halo}]]]
+      if {$decision_row eq "middle"} {
+        set bottom [expr {$scheduler_place eq "centre" ? $south_high + $halo : [$core yMin]}]
+        return [list [list $inner_left $bottom $inner_right [expr {[lindex $decision 1] - $halo}]]]
+      }
+      if {$validate_place eq "south"} {
+        return [list \
+          [list $centre_left $south_centre $centre_right [expr {$south_high + $halo}]] \
+          [list $inner_left [expr {$south_high + $halo}] $inner_right [expr {$middle_low - $halo}]]]
+      }
+      return [list \
+        [list $inner_left [expr {$south_high + $halo}] $inner_right [expr {$middle_low - $halo}]] \
+        [list $centre_left [expr {$middle_low - $halo}] $centre_right $middle_centre]]
     }
     west {
+      if {$scheduler_place eq "centre"} {
+        set top [expr {$validate_place eq "south" ? $south_centre : $south_high + $halo}]
+        return [list [list $centre_left [$core yMin] $centre_middle $top]]
+      }
       # The scheduler takes the west end of band 2, next to the smoothing units whose
       # exponents it reads.
       set right [expr {[lindex [dict get $columns 0 north] 0] + round($west_reach * $dbu)}]
@@ -91,6 +156,10 @@ proc unit_boxes {region column} {
       return [list [list [$core xMin] [expr {$south_top + $halo}] $right [expr {$middle_bottom - $halo}]]]
     }
     east {
+      if {$queue_place eq "centre"} {
+        set top [expr {$validate_place eq "south" ? $south_centre : $south_high + $halo}]
+        return [list [list $centre_middle [$core yMin] $centre_right $top]]
+      }
       # The output queue takes the east end of band 1, where combine's results arrive.
       set left [expr {[lindex [dict get $columns 3 north] 2] - round($east_reach * $dbu)}]
       lassign [dict get $columns 3 middle] - - - middle_top
@@ -291,9 +360,14 @@ foreach site [concat $sites $beside] {
 # result to the accept register through spare flops. Its group stands in the channel beside
 # the decision memory, half way between combine above and validate below. Each of its rows
 # has a tie cell of its own: one tie for all 200 inputs broke the slew limit.
-lassign [dict get $columns 1 middle] - - west_edge
-set respin_x [expr {($west_edge + [lindex $decision 0]) / 2}]
-set respin_y [expr {([lindex $decision 1] + [lindex $decision 3]) / 2}]
+if {$decision_row eq "middle"} {
+  lassign [dict get $columns 1 middle] - - west_edge
+  set respin_x [expr {($west_edge + [lindex $decision 0]) / 2}]
+  set respin_y [expr {([lindex $decision 1] + [lindex $decision 3]) / 2}]
+} else {
+  set respin_x $centre_middle
+  set respin_y $middle_centre
+}
 for {set row 0} {$row < $respin_rows} {incr row} {
   spare_cluster $index $respin_x [expr {$respin_y + 2 * $row * $row_height}] $respin_row 1
   incr index

@@ -46,7 +46,9 @@ set macro_halo 10.0
 set west_end 80.0
 set east_end 25.0
 set lane_gap 80.0
-set centre_width 480.0
+set centre_width 640.0
+set decision_row middle
+set channel_blockages 1
 set band1_height 220.0
 set band2_height 340.0
 set macro_top_pitch 6.9
@@ -113,6 +115,11 @@ set west_reach 20.0
 set crossing_side {right right left left}
 set crossing_width 220.0
 set east_reach 220.0
+set centre_reach 70.0
+set scheduler_place west
+set queue_place east
+set validate_place middle
+set side_strips 0
 set spare_reach 100.0
 set spare_share 0.02
 set spare_cells {
@@ -172,3 +179,9 @@ set eco_hold_margin 0.05
 # Sign-off read two slews 3 and 5 ps over the limit that the stage's own extraction met, so
 # the ECO keeps 5% of every slew and load limit in hand.
 set eco_slew_margin 5
+
+# A settings file named by FLOW_SETTINGS overrides the above, for trial layouts in a folder of
+# their own.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -71,7 +71,7 @@ def read_lefs(paths):
             if not size or not kind:
                 raise Failure("lef: %s in %s has no SIZE or CLASS" % (name, path))
             pins = {}
-            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s", body, re.S | re.M):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
                 pins[pin] = direction.group(1) if direction else "INOUT"
             masters[name] = {
@@ -291,7 +291,9 @@ def overlap(first, second):
 
 def check_pins(checker, settings, layout, boxes):
     x1, y1, x2, y2 = layout["die"]
-    rows = sorted({(box[1], box[3]) for box in boxes.values()})
+    # The west and east pins must clear the macro rows of the outer columns.
+    outer = [box for box in boxes.values() if box[0] - x1 < (x2 - x1) / 4 or x2 - box[2] < (x2 - x1) / 4]
+    rows = sorted({(box[1], box[3]) for box in outer})
     west_east_closed = [(low, high) for low, high in rows]
     lane_edges = sorted({box[0] for box in boxes.values()} | {box[2] for box in boxes.values()})
     stores = sorted(box for name, box in boxes.items() if "bank_a" in name)
