@@ -51,15 +51,16 @@ $(SUMS)/$(1).sum: $(2) FORCE
 endef
 
 # run-time SRAM views
-# The Liberty copy drops the 0.04 ns pin slew limits, and the LEF copy gives every input
-# pin a gate area, so that antenna repair protects the nets into the macros.
+# The Liberty copy drops the 0.04 ns pin slew limits, and the LEF copy gives each input pin
+# the gate area that it drives in the kit's transistor netlist, so that antenna repair
+# protects the nets into the macros.
 $(FLOW_DIR)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/^ *max_transition *:/d' $< > $@
 
-$(FLOW_DIR)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+$(FLOW_DIR)/views/%.lef: $(SRAM_DIR)/lef/%.lef $(SRAM_DIR)/spice/%.spice scripts/sram_gate_area.py
 	@mkdir -p $(@D)
-	awk '/^ *PIN /{pin=1} /^ *END /{pin=0} {print} pin && /DIRECTION INPUT ;/{print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
+	python3 scripts/sram_gate_area.py --lef-in $< --netlist $(SRAM_DIR)/spice/$*.spice --macro $* --lef-out $@ --table $(@:.lef=_gate_area.txt)
 
 # synthesis
 $(eval $(call sum_rule,synth_lanes$(LANES),design.json $(RTL) $(SYNTH_SCRIPT) $(FLOW_BASE),LANES=$(LANES)))
@@ -83,7 +84,7 @@ $(eval $(call sum_rule,pdn,$(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(eval $(call sum_rule,scan_swap,$(FLOW_DIR)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call sum_rule,place,$(FLOW_DIR)/scan_swap.odb flow/place.tcl $(FLOW_COMMON)))
 $(eval $(call sum_rule,cts,$(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON)))
-$(eval $(call sum_rule,route,$(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,route,$(FLOW_DIR)/cts.odb flow/route.tcl flow/fill.tcl $(FLOW_COMMON)))
 # The ECO stage reads the routed layout's parasitics at the slow and fast corners: sign-off's
 # own, where ECO_PARASITICS names the parasitics folder of a sign-off run on this layout, else
 # those of the extraction stage.
@@ -91,7 +92,7 @@ ECO_PARASITICS ?=
 export ECO_PARASITICS
 ECO_SPEF := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef,$(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef)
 $(eval $(call sum_rule,extract,$(FLOW_DIR)/route.odb flow/extract.tcl $(FLOW_COMMON)))
-$(eval $(call sum_rule,eco,$(FLOW_DIR)/route.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_COMMON),ECO_PARASITICS=$(ECO_PARASITICS)))
+$(eval $(call sum_rule,eco,$(FLOW_DIR)/route.odb $(ECO_SPEF) flow/eco.tcl flow/fill.tcl $(FLOW_COMMON),ECO_PARASITICS=$(ECO_PARASITICS)))
 $(eval $(call sum_rule,finish,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/picture.tcl flow/merge_gds.py $(FLOW_COMMON)))
 
 $(FLOW_DIR)/%.odb: $(SUMS)/%.sum

@@ -104,7 +104,8 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 check_antennas -report_file $build_dir/eco_antennas.rpt
 
 # fill
-filler_placement [concat $decap_cells $fill_cells]
+source flow/fill.tcl
+fill_rows
 global_connect
 check_placement
 

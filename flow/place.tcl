@@ -246,6 +246,12 @@ foreach {key group} $groups {
   odb::dbRegion_destroy $region
 }
 
+# tie cells
+# Synthesis drives every constant input from two tie cells, whose nets ran across the die into
+# SRAM pins and broke the antenna rule there, so each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1 $spare_tie/LO
+repair_tie_fanout -separation 1 $spare_tie/HI
+
 # standard-cell area, sampled every 20 um
 set sample [expr {20 * $dbu}]
 set samples {}

@@ -4,13 +4,16 @@
 set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set cell_dir $pdk_root/sky130A/libs.ref/sky130_fd_sc_hd
 set sram_dir $pdk_root/sky130A/libs.ref/sky130_sram_macros
-set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
 set cell_gds $cell_dir/gds/sky130_fd_sc_hd.gds
 set lib_slow $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set lib_fast $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+# The layout reads the same cell views as sign-off does. The kit's own cell LEF gives the
+# diode a gate area as well as its diffusion, so the router's antenna check counted every
+# diode as a gate and passed nets that sign-off fails.
+set tech_lef $flow_home/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+set cell_lef $flow_home/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 set wire_rc $flow_home/platforms/sky130hd/setRC.tcl
 set klayout_tech $flow_home/platforms/sky130hd/sky130hd.lyt
 set site unithd
