@@ -173,7 +173,11 @@ A configuration beat returns this word in ``dec_soft`` of its status beat.
    * - 8
      - Malformed, sticky: a beat of channel 7 or of the reserved kind arrived
    * - 9
-     - Reserved, 0
+     - Reserved, 0 in A0. In A1, pilot failure, sticky: a data beat of a trained
+       channel failed validation's level comparison on a pilot subcarrier. It is
+       sampled and cleared (bit 7 of the configuration beat) when combine forms
+       the status beat, 8 edges after acceptance (see the specification,
+       Metal-only respin A1).
    * - 11:10
      - Modulation of the beat's channel after this beat
    * - 16:12

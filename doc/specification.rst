@@ -346,7 +346,8 @@ configuration beat with its clear bit set clears them in the same cycle in
 which it samples them. If the same beat also sets an error bit (a
 configuration beat that breaks an open symbol), the set wins: the word shows
 the bits as they were before the beat, and the new error stays set for the
-next word.
+next word. Respin A1 adds a sticky bit 9 that is sampled and cleared later, when
+combine forms the status beat (Metal-only respin A1).
 
 Back-pressure and latency
 -------------------------
@@ -552,6 +553,20 @@ keeps a 10 um halo and at least 15 um to the die edge, and each macro row's top
 edge lies 0.8 um above a multiple of 6.9 um, where the router reaches the SRAM
 pins cleanly.
 
+The requirements' goal of at most 5.77 mm2 was tried in four floorplans of
+about 3,390 x 1,700 um and 3,548 x 1,624 um (runs r11 to r14). Moving the
+decision memory into the north row freed the middle row's centre for combine
+and validate, and the centre column's south row took the scheduler and the
+output queue. The bands then lose about 165 um of height while each column
+keeps its width, so an antenna's logic (about 192,000 um2 as scan flops, and
+230,000 um2 with its share of taps, buffers and spares) filled 80 to 88% of
+the rows beside its own three macros, whichever way the height was split
+between the bands and the width between lane gaps and ends. The centre column
+stayed 30 to 60% full. Every attempt overflowed global routing at placement,
+the least by 9,833 tracks (r12, against 1,986 for the kept floorplan), so
+none was routed. The goal stays open in the sign-off pending list with that
+figure.
+
 Power and clock plan
 --------------------
 
@@ -567,24 +582,120 @@ depth costs no slack at the ports.
 Metal-only respin A1
 --------------------
 
-A1 changes only the mcon, met1 to met4 and via1 to via3 masks, so both of its
-changes are built from spare cells that A0 already places, ties off and hangs
-on clock leaves and scan chains.
+A1 changes only the mcon, met1 to met4 and via1 to via3 masks. Its two changes
+are built from spare cells that A0 already places, ties off and hangs on clock
+leaves and scan chains, and from A0 registers whose inputs are moved to new
+nets. Stage numbers count rising edges after a beat's acceptance at edge ``t``
+(Pipeline) and follow the stage functions of the RTL: combine registers ``Q``
+at stage 6 and forms a status beat's word at stage 8, and validation loads the
+accept register at stage 18. With two lanes these are stages 7, 9 and 20.
 
-The first change adds a condition to the accept bit: the previous estimate's
-antenna-summed power must exceed a fixed threshold, so a deep-faded
-subcarrier keeps its old estimate. The only registered measure of that power
-is ``Q`` at stage 6 of combine, twelve stages ahead of the accept register.
-A1 compares ``Q`` with the threshold at stage 7 and carries the one-bit result
-to the accept stage through spare flops. A0 therefore keeps a spare group of at
-least 16 flops with gates for a 34-bit constant comparison in the centre
-column, between combine and the accept register, in addition to the regular
-spare grid.
+The first change adds a power term to the accept bit. A data beat is accepted
+only if the A0 rule accepts it and ``Q >= 1024`` (``2^10``), where ``Q`` is the
+antenna-summed power of that beat's old estimate mantissas (Combination and
+soft values). ``Q`` counts power in units of ``2^-xmin``, so the fixed
+threshold is an antenna-summed estimate power of ``2^(10 - xmin)`` in units of
+``H = M * 2^-x`` and moves with the block exponents. With a channel's common
+exponent ``x`` it is about ``2^-(17 - x)`` of the peak subcarrier's power
+(about -51 dB at ``x = 0`` and -21 dB at ``x = 10``). The comparison reads the
+stage-6 register of ``Q`` and is registered at stage 7 as the flag
+``Q < 1024``, which ten more registers carry to the accept register at stage
+18. Training beats stay accepted unconditionally. A data beat rejected by the
+power term behaves exactly as a beat rejected by validation does in A0, so its
+centre keeps the old estimate, rescaled to the new exponent, and its
+neighbours take its ``Vold``.
 
-The second change adds a sticky pilot-failure bit at status bit 9. It is set
-when the raw estimate of a pilot (5, 19, 32 or 46) of a data beat is
-rejected, at the accept stage. A clearing configuration beat reaches the
-accept stage long after its own status word has left, so the bit is sampled
-into the status word and cleared in the cycle in which combine forms the
-status beat (stage 8), and a set in that cycle wins. A failure found after the
-word was formed stays for the next word.
+The second change turns status bit 9, reserved and 0 in A0, into a sticky
+pilot-failure bit. Like the order error and malformed bits it is one bit for
+the whole block. It is set when a data beat of a trained channel on a pilot
+subcarrier (``k`` = 5, 19, 32 or 46) fails the level comparison of validation,
+at the edge that loads that beat's accept register (``t_d + 18``). The power
+term never sets it. Data beats of untrained channels do not count, because
+they read no old estimate, so their decisions and their comparison are not
+defined.
+
+A configuration beat's status word samples the bit at the edge at which
+combine forms the status beat (``t_s + 8``), not at acceptance as bits 0 to 8.
+A configuration beat with its clear bit set (``fft_data`` bit 7) clears the bit
+at that same edge. A set at that edge wins, so the word shows the value from
+before the edge and the bit is 1 after it. A status word therefore includes the
+pilot failures of data beats with ``t_d + 18 < t_s + 8``, which is
+``t_s - t_d >= 11``, and a failure found later stays for the next word. Reset
+clears the bit.
+
+The clear bit reaches combine in bit 9 of the tag's status field, whose
+scheduler register is tied low in A0. Combine loads the pilot-failure flag into
+bit 9 of its stage-8 tag register in place of the clear bit, and only a status
+beat reads that bit there. The pilot subcarrier is decoded from antenna 1's
+smoothing tag at stage 17, whose register stands at the north end of the
+channel beside the decision memory.
+
+.. list-table:: Registers of A1
+   :header-rows: 1
+
+   * - Register
+     - Stage
+     - Cell
+     - Holds
+   * - ``u_scheduler.tag_fields[9]``
+     - 0
+     - A0 register, input moved from its tie to ``fft_data[7]``
+     - clear bit of a configuration beat
+   * - ``u_combine.power_low``
+     - 7
+     - spare scan flop
+     - ``Q < 1024``
+   * - ``u_validate.power_low_pipe[8]`` to ``[17]``
+     - 8 to 17
+     - 10 spare scan flops
+     - the same flag, one stage each
+   * - ``u_validate.accept``
+     - 18
+     - A0 register, input moved to a spare multiplexer
+     - accept bit with the power term
+   * - ``u_combine.pilot_failure``
+     - sticky
+     - spare scan flop
+     - pilot-failure bit
+   * - ``u_combine.tag_pipe[8][9]``
+     - 8
+     - A0 register, input moved from stage 7 to the flag
+     - status word bit 9
+
+The spare flops have no reset pin. Reset clears the pilot-failure flag through
+its hold term, while the smoothing unit's writing pipe, which gates the set,
+is held in reset. The power flags need no reset, because a beat reaches the
+accept register only after its flag has passed every stage.
+
+.. list-table:: Spare cells of A1
+   :header-rows: 1
+
+   * - Change
+     - Scan flops
+     - NAND2
+     - NOR2
+     - INV
+     - MUX2
+     - Placed
+   * - Power term
+     - 11
+     - 7
+     - 15
+     - 0
+     - 1
+     - comparator and stage-7 flop beside ``u_combine.sum_power``, stages 8 to
+       17 in the respin group, multiplexer beside the accept register
+   * - Pilot-failure bit
+     - 1
+     - 3
+     - 3
+     - 0
+     - 9
+     - pilot decode beside antenna 1's stage-17 tag, clear decode beside
+       combine's stage-7 tag, flag with its set and hold gates beside the
+       accept register
+
+The accept register's input had 0.44 ns of setup slack at the slow corner in
+the r10 sign-off, and the flag's set comes from the same comparison, so the
+multiplexer, the flag and its gates must stand in the spare cluster beside the
+accept register.

@@ -356,31 +356,50 @@ proc spare_cluster {index x y cells copies} {
 }
 
 set index 0
-foreach site [concat $sites $beside] {
+foreach site $sites {
   spare_cluster $index {*}$site $spare_cells $copies
   incr index
 }
-
-# respin group
-# The first change of respin A1 compares combine's 34-bit Q with a constant and carries the
-# result to the accept register through spare flops. Its group stands in the channel beside
-# the decision memory, half way between combine above and validate below. Each of its rows
-# has a tie cell of its own: one tie for all 200 inputs broke the slew limit.
-if {$decision_row eq "middle"} {
-  lassign [dict get $columns 1 middle] - - west_edge
-  set respin_x [expr {($west_edge + [lindex $decision 0]) / 2}]
-  set respin_y [expr {([lindex $decision 1] + [lindex $decision 3]) / 2}]
-} else {
-  set respin_x $centre_middle
-  set respin_y $middle_centre
-}
-for {set row 0} {$row < $respin_rows} {incr row} {
-  spare_cluster $index $respin_x [expr {$respin_y + 2 * $row * $row_height}] $respin_row 1
+foreach site $beside {
+  spare_cluster $index {*}$site $spare_cells [expr {max($copies, $beside_copies)}]
   incr index
+}
+
+# respin groups
+# A group named by a pattern stands at the mean place of the matching cells. The channel group
+# stands in the channel beside the decision memory, half way between combine and validate.
+# Each row has a tie cell of its own: one tie for all 200 inputs broke the slew limit.
+foreach {anchor rows cells} $respin_groups {
+  if {$anchor ne "channel"} {
+    set found 0
+    set sum_x 0
+    set sum_y 0
+    foreach inst [$block getInsts] {
+      if {![string match $anchor [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr found
+    }
+    if {$found == 0} { error "place: no instance matches $anchor for its respin group" }
+    set group_x [expr {$sum_x / $found}]
+    set group_y [expr {$sum_y / $found}]
+  } elseif {$decision_row eq "middle"} {
+    lassign [dict get $columns 1 middle] - - west_edge
+    set group_x [expr {($west_edge + [lindex $decision 0]) / 2}]
+    set group_y [expr {([lindex $decision 1] + [lindex $decision 3]) / 2}]
+  } else {
+    set group_x $centre_middle
+    set group_y $middle_centre
+  }
+  for {set row 0} {$row < $rows} {incr row} {
+    spare_cluster $index $group_x [expr {$group_y + 2 * $row * $row_height}] $cells 1
+    incr index
+  }
 }
 global_connect
 hook spares
-puts [format "place: %d spare clusters of %d copies and the respin group, %.2f%% of the row area" \
+puts [format "place: %d spare clusters of %d copies and the respin groups, %.2f%% of the row area" \
   [llength [concat $sites $beside]] $copies [expr {100.0 * $spare_area / $row_area}]]
 
 # Spare gates and their ties are kept from repair and dead-logic removal. Spare flops stay

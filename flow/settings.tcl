@@ -131,18 +131,26 @@ set spare_cells {
 }
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_beside {*u_validate*accept* *u_scheduler*_error*}
-# Respin group: a 34-bit comparison with a constant takes about 70 two-input gates, and the
-# result needs up to 12 flops on its way to the accept stage.
-set respin_row {
-  sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
-  sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
-  sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
-  sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
-  sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2
-  sky130_fd_sc_hd__mux2_2
-  sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+# Respin groups
+# A trial of both A1 changes on the placed database used 11 flops, 7 NAND2, 15 NOR2 and a MUX2
+# for the power term, beside combine's Q register and on the way to the accept register, and
+# a flop, 3 NAND2, 3 NOR2 and 9 MUX2 for the pilot bit, beside the accept register and the
+# smoothing tags of antenna 1. Each group holds its share with about 60% to spare, a row at a
+# time, and the clusters beside the accept register get at least beside_copies copies.
+set respin_groups {
+  {*u_combine.sum_power*} 4 {
+    sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
+    sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
+    sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
+    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__sdfxtp_1
+  }
+  channel 4 {
+    sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__mux2_2
+  }
 }
-set respin_rows 6
+set beside_copies 4
 set scan_en_fanout 24
 set port_buffer sky130_fd_sc_hd__buf_2
 
