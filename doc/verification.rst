@@ -146,6 +146,71 @@ to fail once on a bad input.
      - ``make equiv``
      - ``make equiv-bad``: one NAND2 turned into a NOR2
 
+Respin A1
+---------
+
+The model and runs of respin A1 are kept in ``eco/a1_model.patch``, so the A0
+model, cases and bench stay as they are. ``scripts/a1_tree.sh DIR`` copies the
+tracked files to ``DIR`` and applies every ``eco/*.patch`` in name order. It
+stops if a patch does not apply exactly. ``scripts/a1_bench.sh`` builds that
+tree in ``build/a1_bench``, runs the model's unit tests, and compares fresh A1
+cases with ``tests/cases/a1``. It then runs the bench on the four A1 runs and
+on every A0 stimulus against its A1 expectations.
+
+The A1 model accepts a data beat only when validation accepts it and
+``Q >= 1024``. A pilot of a trained channel that fails validation sets status
+bit 9 18 edges after its acceptance, and a status word samples the bit 8 edges
+after its configuration beat. We count trained channels only, because an
+untrained beat reads no old estimate, so its validation is not defined.
+
+Bit 9 depends on when beats are accepted. When a run has no decoder stalls and
+no seed, the bench holds ``dec_ready`` high and fails if ``fft_ready`` falls.
+Each beat is then accepted ``1 + gap`` edges after the one before, and the
+generator gives the model these edges. Under stalls or a seeded decoder,
+back-pressure can only delay beats. The generator then stops if a delay could
+move a pilot failure into or out of any status word. No present stimulus does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - power_floor
+     - Four notches on a BPSK channel leave old estimate powers of 64, 1023,
+       1008 (pilot 32) and 1024. The centres under the floor keep their
+       estimates while their neighbours update, and the centre at 1024 is
+       accepted. Bit 9 stays 0. The centres stay frozen after the notch lifts,
+       until the next training symbol.
+   * - pilot_flag
+     - Bit 9 stays 0 over clean QPSK, 16-QAM and 64-QAM traffic. One failure,
+       and two in one symbol, show in every word up to a clearing one. Reset
+       clears the bit, and a failure still in flight at reset is lost.
+   * - pilot_late
+     - Pilot 46 fails 6, 7, 8 or 9 edges ahead of a clearing configuration
+       beat, or 1 edge ahead of one that breaks its symbol. The failure is not
+       in that word and shows in the next.
+   * - pilot_set_wins
+     - Pilot 46 fails exactly 10 edges ahead, with and without the bit already
+       set and with and without the clear, so the set wins. At 11 edges the
+       failure is in the word and is cleared with it.
+   * - A0 stimuli
+     - Every A0 stimulus against the A1 model (``tests/cases/a1`` links the A0
+       stimulus beside each A1 expectation). The floor changes 21 soft values
+       of config and 54 soft values and one status word of back_to_back. All
+       other expectations equal A0's.
+
+The generator checks that each A1 run differs from the A0 model on its own
+stimulus, and power_floor also from floors of 1023 and 1025. It derives bit 9 a
+second way from the recorded edges and compares the two. Replaying each A0
+stimulus through the A0 model must give its committed expectations. With
+``eco/a1_rtl.patch``, ``scripts/a1_bench.sh`` passed the unit tests, the case
+check and all 16 bench runs. Without it, the A0 RTL failed power_floor, the
+three pilot runs, config and back_to_back, at the outputs where the A1 model
+differs from A0. Each new check of the model was seen to fail on a model with
+one rule changed (a clear that beats a set, ``Q > 1024``, no floor, pilots of
+untrained channels counted, sets kept through reset, the floor setting bit 9,
+bit 9 sampled an edge late).
+
 Not covered
 -----------
 
@@ -153,8 +218,11 @@ Not covered
   synthesize (r01), but no committed run simulates them.
 * Rounding of old estimates at read exponents above 12 changes no output in
   any run, because such antennas are weak and their share is shifted away.
-* The respin's two changes are not built yet. Their cases are planned: a
-  pilot failure found in the last beats before a clearing configuration beat,
-  which must show in the next status word; the pilot flag staying clear on a
-  clean channel in QPSK and 64-QAM; and a deep-faded subcarrier whose old
-  estimate power is below the threshold, which must keep its old estimate.
+* The A1 bench in sign-off holds twelve runs, the most that sign-off takes:
+  the four A1 runs and eight A0 stimuli. ``scripts/a1_bench.sh`` runs all
+  sixteen.
+* The A1 power term judges the old estimate, so a subcarrier that falls below
+  the floor stays frozen until the next training symbol (run power_floor shows
+  it). Its threshold is fixed on ``Q``, so at read exponents of 13 to 15 it
+  lies only 12 to 6 dB below a channel's peak. Both are properties of the
+  specified rule and are listed in the design review.
