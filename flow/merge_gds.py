@@ -6,6 +6,10 @@ technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split(",")
 options.lefdef_config.read_lef_with_def = False
+# Placement blockages and regions are placer data with no mask: left in, they land on a layer
+# that the kit does not name, under a number that changes from one merge to the next.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
 
 layout = pya.Layout()
 layout.read(layout_def, options)

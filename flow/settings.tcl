@@ -136,18 +136,25 @@ set spare_beside {*u_validate*accept* *u_scheduler*_error*}
 # for the power term, beside combine's Q register and on the way to the accept register, and
 # a flop, 3 NAND2, 3 NOR2 and 9 MUX2 for the pilot bit, beside the accept register and the
 # smoothing tags of antenna 1. Each group holds its share with about 60% to spare, a row at a
-# time, and the clusters beside the accept register get at least beside_copies copies.
+# time, and the clusters beside the accept register get at least beside_copies copies. A
+# metal-only change can add no antenna diode, so the groups on long routes hold spare diodes.
 set respin_groups {
   {*u_combine.sum_power*} 4 {
     sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
     sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
     sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
     sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__diode_2
   }
   channel 4 {
     sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1
     sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
-    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__mux2_2
+    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__diode_2
+  }
+  {*gen_antenna?\[1?\].u_smooth.tag_pipe?\[17?\]*} 3 {
+    sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_2
+    sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__diode_2
   }
 }
 set beside_copies 4
@@ -155,13 +162,16 @@ set scan_en_fanout 24
 set port_buffer sky130_fd_sc_hd__buf_2
 
 # clock tree
-# Clusters of 40 sinks within 120 um and trunk buffers of drive 16 halved the tree's depth
-# (29 to 16 levels) and its latency (8.1 to 4.7 ns at the slow corner) against the defaults.
+# Clusters of 40 sinks and trunk buffers of drive 16 halved the tree's depth (29 to 16 levels)
+# and its latency (8.1 to 4.7 ns at the slow corner) against the defaults. A band's height
+# decides how far the cluster may reach: on r16's placement, clusters within 120 um built 14 to
+# 17 levels (5.1 to 5.4 ns), within 200 um 10 to 13 levels (3.9 to 4.2 ns), and buffers kept
+# within 250 um of each other 21 to 23 levels (6.3 to 6.5 ns).
 set cts_arguments {
   -root_buf sky130_fd_sc_hd__clkbuf_16
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   -sink_clustering_size 40
-  -sink_clustering_max_diameter 120
+  -sink_clustering_max_diameter 200
 }
 set hold_margin 0.1
 set setup_margin 0.0

@@ -25,6 +25,10 @@ KINDS = [
     ("scan flop", re.compile(r"^sky130_fd_sc_hd__sdfx\w*_\d+$")),
 ]
 
+# Spare diodes stand only in the respin groups, so they count towards the spare area and not
+# towards the reach of each kind.
+GROUP_ONLY = re.compile(r"^sky130_fd_sc_hd__diode_\d+$")
+
 # The placement stage names each spare spare_<cluster>_<cell>_<copy> and its tie spare_<cluster>_tie.
 SPARE_NAME = re.compile(r"^spare_\d+_\w+_\d+$")
 TIE_NAME = re.compile(r"^spare_\d+_tie$")
@@ -326,6 +330,10 @@ def check(arguments):
             tie_area += float(masters[entry["master"]]["size"][0]) * masters[entry["master"]]["size"][1] * dbu * dbu
             continue
         if not SPARE_NAME.match(entry["name"]):
+            continue
+        if GROUP_ONLY.match(entry["master"]):
+            x1, y1, x2, y2 = box(entry, masters, dbu)
+            spare_area += float(x2 - x1) * (y2 - y1)
             continue
         kind = next((kind for kind, pattern in KINDS if pattern.match(entry["master"])), None)
         if kind is None:
