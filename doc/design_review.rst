@@ -4,8 +4,9 @@ Design review
 The plan was read against the requirements by reviewers who had no part in
 it. Each row is a case that broke the plan, with its severity, the fix that
 the specification now carries, and the test or run that covers it. Rows 1 to
-10 come from the first review of the architecture and rows 11 to 15 from a
-second review of the plan.
+10 come from the first review of the architecture, rows 11 to 15 from a
+second review of the plan, and rows 16 to 27 from a third review of respin A1
+and of the floorplans tried at the die-area goal.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +123,8 @@ second review of the plan.
        and carries one bit to the accept stage through spare flops; the spare
        groups beside combine and the accept register are sized for it before
        the base layers freeze.
-     - Trial of both respin changes on the placed A0 database (not built yet).
+     - The trial mapping of both A1 changes onto spare cells (specification,
+       Metal-only respin A1, spare table) and A1's ECO on the routed A0.
    * - 14
      - A pilot failure found at the accept stage after a clearing
        configuration beat had passed the status stage was cleared without
@@ -131,7 +133,7 @@ second review of the plan.
      - The pilot flag is sampled and cleared in the cycle in which the status
        word is formed, and a set in that cycle wins, so a late failure stays
        for the next word.
-     - Respin bench (not built yet); the rule is in the specification.
+     - A1 bench runs ``pilot_late`` and ``pilot_set_wins``.
    * - 15
      - Accepted beats that give no output (malformed, orphan, training) could
        use up the credits and hang the input.
@@ -139,3 +141,94 @@ second review of the plan.
      - Every kind of beat has a stated output; a bubble travels to the queue
        and returns its credit there.
      - Bench run ``protocol`` with more malformed beats than the pool holds.
+   * - 16
+     - The A1 power floor is fixed on ``Q``, so it follows the receive level
+       more than a fade, and a subcarrier held under it is judged again on the
+       same old estimate until the next training symbol.
+     - question
+     - None in A1: the threshold, its units and its release are the
+       specified rule. The behaviour is stated in the specification and in the
+       integration notes for the customer to confirm.
+     - A1 bench run ``power_floor`` shows the hold. A sweep over faded
+       channels at several levels is not run.
+   * - 17
+     - A deep-faded pilot fails the level comparison on noise and sets the
+       block-wide pilot bit, although the power term already rejects it.
+     - question
+     - None: bit 9 follows the level comparison alone, as specified. Left to
+       the customer.
+     - A1 model unit tests. A pilot under the floor that fails its levels is
+       not a bench case.
+   * - 18
+     - The interface gave no detection edge for bit 9 and no figures for two
+       lanes, so the word a late failure lands in could not be predicted.
+     - moderate
+     - The interface's register table gives the set, sample and clear edges
+       for four and two lanes, and the meeting rules say which word a late
+       failure lands in.
+     - A1 bench runs ``pilot_late`` and ``pilot_set_wins`` at four lanes; two
+       lanes are not simulated.
+   * - 19
+     - The accept register's input gains a multiplexer and the pilot set a
+       load on the same net, on a path with 0.44 ns of setup slack in r10.
+     - moderate
+     - The multiplexer, the flag and its gates use the spare cluster beside
+       the accept register, and the ECO stage fails on negative slack.
+     - A1 ECO timing and A1 sign-off slack at ss_100C_1v60.
+   * - 20
+     - The power flag's pipeline hops straight from flop to flop, and a
+       metal-only change cannot add hold cells.
+     - moderate
+     - Spare inverters stand in the groups for delay, and the ECO stage fails
+       on negative hold slack.
+     - A1 ECO timing and A1 sign-off hold at ff_n40C_1v95.
+   * - 21
+     - New long wires of A1 may break the antenna rule, and a metal-only
+       change cannot add diodes.
+     - moderate
+     - The respin groups hold spare diodes, and the ECO stage fails on any
+       antenna violation.
+     - A1 sign-off antenna check.
+   * - 22
+     - The pilot decode had no planned spare group beside antenna 1's
+       stage-17 tag.
+     - moderate
+     - A respin group of 12 MUX2, 3 NAND2, 3 NOR2, 3 inverters and 3 diodes
+       stands there.
+     - A1's spare report from the ECO stage.
+   * - 23
+     - A change built by hand from spares with unrelated names is hard to
+       prove equal to the RTL.
+     - moderate
+     - A1 has a sign-off configuration with a frozen table, and its routed
+       netlist is proved equal to the patched RTL.
+     - ``make a1-equiv`` and its negative case ``make a1-equiv-bad``.
+   * - 24
+     - An XOR against an A0 from another flow run could hide or invent base
+       layer changes.
+     - moderate
+     - A1 is built from the A0 database of the same flow run, and the XOR
+       compares with that A0's GDS.
+     - ``make xor`` and ``make xor-bad`` (a moved cell and an added poly shape
+       fail, a met2 wire with a via passes).
+   * - 25
+     - The A1 runs do not fail pilots 5 and 32 apart, fail no subcarrier one
+       bit from a pilot's code near a status word, test the floor only at
+       exponent 4, and never run at two lanes, at gate level or under stalls.
+     - moderate
+     - None yet.
+     - Listed in the verification plan, Not covered.
+   * - 26
+     - Overflow at placement is not a routability verdict in this flow: r02
+       routed with 17,837 tracks over at placement.
+     - moderate
+     - The best attempt at the outline, r12, was taken through the clock tree,
+       routing and ECO.
+     - Run r18.
+   * - 27
+     - The four attempts vary one arrangement, and two lanes (64,401 cells in
+       r01) were not tried at the outline.
+     - question
+     - Two lanes need their own bench, model runs and A1 patch, and reach the
+       latency bound of 10 cycles exactly. Not tried.
+     - Not covered.

@@ -213,6 +213,15 @@ Registers seen at the ports
      - set at the acceptance of the offending beat; cleared by a configuration
        beat with bit 7 set
      - status word
+   * - Pilot failure (A1 only)
+     - block
+     - 0
+     - set 18 edges after the acceptance of a data beat of a trained channel
+       whose pilot fails validation's level comparison (20 with two lanes);
+       cleared by a configuration beat with bit 7 set, 8 edges after its
+       acceptance (9 with two lanes), where a set at the same edge wins
+     - status word bit 9, sampled 8 edges after the configuration beat's
+       acceptance (9 with two lanes)
    * - Read and write exponents
      - channel and antenna
      - 0
@@ -239,7 +248,9 @@ Where requests meet
      - The word shows the bits as before the beat; the set wins, so the new error
        is in the next word.
    * - Error events of beats ahead of and behind a configuration beat
-     - Those ahead are in its word, those behind are not.
+     - Those ahead are in its word, those behind are not. In A1, a pilot
+       failure of a data beat accepted 10 edges or less ahead of the
+       configuration beat (11 or less with two lanes) is in the next word.
    * - A decoder stall and the credit pool
      - ``fft_ready`` falls once the pool is empty and stays low for as many
        cycles as the stall; the queue never overflows.

@@ -226,3 +226,7 @@ Not covered
   it). Its threshold is fixed on ``Q``, so at read exponents of 13 to 15 it
   lies only 12 to 6 dB below a channel's peak. Both are properties of the
   specified rule and are listed in the design review.
+* The A1 runs do not fail pilots 5 and 32 apart, fail no subcarrier whose
+  index differs from a pilot's in one bit near a status word, test the floor
+  only at exponent 4 on BPSK, and never run at two lanes, under decoder stalls
+  near a status word, at gate level or through the scan chains.
