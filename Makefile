@@ -39,15 +39,15 @@ floorplan: $(FLOW_DIR)/scan_swap.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
-eco: $(FLOW_DIR)/eco.odb
+eco: $(FLOW_DIR)/eco2.odb
 finish: $(FLOW_DIR)/finish.odb
 
 # $(call sum_rule,stage,inputs,settings)
 define sum_rule
 $(SUMS)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # run-time SRAM views
@@ -93,7 +93,12 @@ export ECO_PARASITICS
 ECO_SPEF := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef,$(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef)
 $(eval $(call sum_rule,extract,$(FLOW_DIR)/route.odb flow/extract.tcl $(FLOW_COMMON)))
 $(eval $(call sum_rule,eco,$(FLOW_DIR)/route.odb $(ECO_SPEF) flow/eco.tcl flow/fill.tcl $(FLOW_COMMON),ECO_PARASITICS=$(ECO_PARASITICS)))
-$(eval $(call sum_rule,finish,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/picture.tcl flow/merge_gds.py $(FLOW_COMMON)))
+$(eval $(call sum_rule,eco2,$(FLOW_DIR)/eco.odb flow/eco.tcl flow/fill.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,finish,$(FLOW_DIR)/eco2.odb flow/finish.tcl flow/picture.tcl flow/merge_gds.py $(FLOW_COMMON)))
+
+# The ECO's second round runs the same script on the first round's result.
+$(FLOW_DIR)/eco2.odb: $(SUMS)/eco2.sum
+	ECO_ROUND=2 $(call layout,flow/eco.tcl,$(FLOW_DIR)/eco2.log)
 
 $(FLOW_DIR)/%.odb: $(SUMS)/%.sum
 	$(call layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
@@ -174,8 +179,32 @@ signoff-early: $(FLOW_DIR)/place.odb
 signoff-slack: $(FLOW_DIR)/finish.odb
 	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff/slack
 
-signoff: $(FLOW_DIR)/finish.odb
-	$(SIGNOFF)
+# Sign-off of A0 and of respin A1: the own checks of each layout, then one whole sign-off run
+# at a time, each recording its figures in runs/signoff.csv.
+# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+SIGNOFF_A1 = signoff run signoff/wimble_chest_a1.toml -D a0=$(FLOW_DIR) -D a1=$(A1_DIR)
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-a0 signoff-a1 release
+signoff:
+	$(MAKE) signoff-a0
+	$(MAKE) signoff-a1
+
+signoff-a0: $(FLOW_DIR)/finish.odb
+	$(MAKE) check-floorplan check-floorplan-bad check-spares check-scan-flush equiv equiv-bad
+	$(SIGNOFF) --record $(SIGNOFF_FLAGS)
+
+signoff-a1: $(FLOW_DIR)/finish.odb
+	$(MAKE) a1-finish a1-equiv a1-equiv-bad xor xor-bad
+	bash scripts/a1_bench.sh
+	$(SIGNOFF_A1) --record $(SIGNOFF_FLAGS)
+
+# The release bars leave no item open, so every listed miss fails here. Both runs are made
+# whatever the first one says.
+release: $(FLOW_DIR)/finish.odb a1-finish
+	@status=0; \
+	$(SIGNOFF) --release --out build/signoff/release_a0 || status=1; \
+	$(SIGNOFF_A1) --release --out build/signoff/release_a1 || status=1; \
+	exit $$status
 
 # continuous integration
 ci:
@@ -186,7 +215,7 @@ ci:
 # Liberty loaded. With several corners loaded, the fast model takes the slow clock-to-output.
 HANDOFF := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-.PHONY: views views-check-bad equiv equiv-bad
+.PHONY: views views-a0 views-check-bad equiv equiv-bad
 
 $(eval $(call sum_rule,views,$(FLOW_DIR)/finish.odb flow/views.tcl flow/views_gds.py $(FLOW_COMMON)))
 
@@ -196,14 +225,27 @@ $(HANDOFF)/wimble_chest.lef: $(SUMS)/views.sum
 $(HANDOFF)/wimble_chest_%.lib: $(SUMS)/views.sum
 	VIEWS_CORNER=$* $(call layout,flow/views.tcl,$(FLOW_DIR)/views_$*.log)
 
-views: $(HANDOFF)/wimble_chest.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/wimble_chest_$(corner).lib) flow/views_check.tcl
+views: views-a0 a1-views
+
+views-a0: $(HANDOFF)/wimble_chest.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/wimble_chest_$(corner).lib) $(HANDOFF)/ir.txt flow/views_check.tcl
 	@status=0; VIEWS_DIR=$(HANDOFF) $(call layout,flow/views_check.tcl,$(FLOW_DIR)/views_check.log) || status=$$?; \
 	grep '^VIEWS' $(FLOW_DIR)/views_check.log; \
 	grep -q '^VIEWS PASS: every view' $(FLOW_DIR)/views_check.log && [ $$status -eq 0 ]
 
+# static IR drop of each rail at the workload's power, from sign-off's own analysis
+# $(call ir_report,signoff command,folder)
+ir_report = $(1) --only power,ir --out $(2)/signoff_ir > $(2)/signoff_ir.log 2>&1; \
+	for rail in vccd1 vssd1; do \
+	  sed -n '/IR report/,/^####*$$/p' $(2)/signoff_ir/ir/$$rail.log | grep . || exit 1; \
+	done > $(2)/ir.txt
+
+$(HANDOFF)/ir.txt: $(SUMS)/views.sum
+	@mkdir -p $(@D)
+	$(call ir_report,$(SIGNOFF),$(HANDOFF))
+
 # The check must fail on a broken hand-off. This copy cuts the typical SPEF and the slow
 # Liberty model short and leaves out the shift constraints.
-views-check-bad: views
+views-check-bad: views-a0
 	rm -rf $(HANDOFF)_bad && mkdir -p $(HANDOFF)_bad
 	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF)_bad/
 	rm $(HANDOFF)_bad/wimble_chest_tt_025C_1v80.spef $(HANDOFF)_bad/wimble_chest_ss_100C_1v60.lib $(HANDOFF)_bad/constraints/wimble_chest_shift.sdc
@@ -257,3 +299,31 @@ equiv-bad: $(EQUIV_DIR)/in/stages/hints.lec $(EQUIV_DIR)/in/ref.v $(FLOW_DIR)/fi
 picture: $(FLOW_DIR)/finish.odb
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# layout XOR of the metal-only respin against A0
+# Every layer but mcon, met1 to met4 and via1 to via3 must be equal, and so must the top
+# cell's instances.
+PYTHON_EXE ?= python3
+A0_GDS ?= $(FLOW_DIR)/final.gds
+A1_GDS ?= $(A1_DIR)/flow/final.gds
+XOR_DIR := build/layout_xor
+LAYOUT_XOR = $(PYTHON_EXE) scripts/layout_xor.py --top wimble_chest --threads 4
+.PHONY: xor xor-bad
+
+xor: $(A0_GDS) $(A1_GDS) scripts/layout_xor.py
+	@mkdir -p $(XOR_DIR)
+	$(LAYOUT_XOR) $(A0_GDS) $(A1_GDS) --report $(XOR_DIR)/xor.txt
+	tail -n 1 $(XOR_DIR)/xor.txt
+
+# A moved cell and an added poly shape must fail, and a met2 wire with a via2 must pass.
+xor-bad: $(A0_GDS) scripts/layout_xor.py scripts/layout_xor_bad.py
+	@mkdir -p $(XOR_DIR)
+	$(PYTHON_EXE) scripts/layout_xor_bad.py $(A0_GDS) $(XOR_DIR) --top wimble_chest
+	$(LAYOUT_XOR) $(A0_GDS) $(XOR_DIR)/moved.gds --report $(XOR_DIR)/moved.txt; test $$? -eq 1
+	grep -q '^  only in A1: sky130_fd_sc_hd__nand2_1 ' $(XOR_DIR)/moved.txt
+	$(LAYOUT_XOR) $(A0_GDS) $(XOR_DIR)/poly.gds --report $(XOR_DIR)/poly.txt; test $$? -eq 1
+	grep -q '^66/20 poly.drawing  *xor 1,' $(XOR_DIR)/poly.txt
+	$(LAYOUT_XOR) $(A0_GDS) $(XOR_DIR)/metal.gds --report $(XOR_DIR)/metal.txt
+
+# respin A1
+include a1.mk

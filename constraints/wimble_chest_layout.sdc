@@ -10,3 +10,13 @@ source constraints/wimble_chest_flow.sdc
 set test_ports [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 3 -from $test_ports
 set_multicycle_path -hold 2 -from $test_ports
+
+# respin reserve
+# Respin A1 puts a multiplexer behind the accept term and two gates into its pilot flag, which
+# a trial on r16 missed by 0.45 and 0.71 ns. The layout keeps 1.2 ns more setup margin at the
+# accept register, so the accept term arrives early enough for either. Sign-off times the
+# register with the functional constraints alone.
+# The respin's own ECO times A1 without the reserve.
+if {![info exists ::respin_timing]} {
+  set_clock_uncertainty -setup 1.5 [get_pins {u_validate.accept$_DFF_P_/CLK}]
+}

@@ -511,61 +511,55 @@ Floorplan
 
 The macros stand in three rows of four lane columns, antennas 0 and 1 west of
 a centre column and antennas 2 and 3 east of it. The north row holds symbol
-store A of each antenna with port 0 facing down into band 1, the middle row
-the estimate memories and, in the centre column, the decision memory, and the
-south row symbol store B, mirrored so that port 0 faces up into band 2. The
-decision memory is mirrored too, so its write port meets combine in band 1 and
-its read port meets validate in band 2. No macro is rotated, because their met4
-supply bars must cross the horizontal met5 straps.
+store A of each antenna with port 0 facing down into band 1, and in the centre
+column the decision memory, level with the stores' top edges and mirrored, so
+its read port faces down to validate's read registers in band 1 and its write
+port faces the north edge. The read port drives only 0.03 pF, while combine's
+writes can be buffered round the macro. The middle row holds the estimate memories, and
+the south row symbol store B, mirrored so that port 0 faces up into band 2. No
+macro is rotated, because their met4 supply bars must cross the horizontal met5
+straps.
 
 Each antenna's logic stays in its own column. Band 1 holds the forward path,
 which store A and the estimate read port feed, and band 2 the return path and
-the smoothing unit, which read store B and write the estimate memory. Combine
-sits in the centre of band 1, validate and the accept register in the centre
-of band 2, the scheduler at the west end of band 2 and the output queue at the
-east end of band 1. Only delay-line registers cross between the bands, each
-antenna through the channel of the middle row beside its column.
+the smoothing unit, which read store B and write the estimate memory. Only
+delay-line registers cross between the bands, each antenna through the channel
+of the middle row beside its column. Antennas 1 and 2 reach 200 um into the
+centre column's band rows. Combine takes the centre of the middle row, where
+the forward products of all four lanes meet. Validate and the accept register take the upper half of the centre
+column's south row and the centre of band 2, next to the return paths. The
+scheduler and the output queue share the lower half of that row, except for
+the scheduler's 96 input registers, which stay in a 40 um strip of band 2 at
+the west edge, by the sample pins.
 
-The bands are sized from one antenna's logic, measured at the start of
-placement with every flop counted as its scan twin. Band 2 must hold
-128,000 um2. At 57% density, which leaves room for the 7 to 10 points that
-repair, hold cells and the clock tree add, a column 743 um wide needs::
+The outline follows from the requirements' goal of at most 5.77 mm2 at about
+2:1. The three macro rows take 1,250 um of the height, so the bands get about
+405 um, split 255 um to band 2 and 150 um to band 1 in the ratio of an
+antenna's logic there (128,000 and 64,000 um2 as scan flops, the delay lines
+counted in band 1). The lane gaps are 60 um, which leaves 40 um of rows
+between the halos and about 130 tracks of met2 and met4 for one antenna's
+crossings, and the centre column is the decision memory and its halos::
 
-   128,000 / 0.57 / 0.983 / 743 um + 2 x 10 um halo = 328 um, so 340 um
+   width   20 + 4 x 683.1 + 2 x 60 + 495.3 + 20            = 3387.44 um on the site grid
+   height  15 + 3 x 416.54 + 255 + 150 + 15                 = 1700.00 um with row lifts
 
-Band 1 holds only 64,000 um2 per column but carries about 500 nets into
-combine at the edge of the centre column, and 220 um gives about 620 tracks.
-Each middle-row channel carries one antenna's 150 to 190 crossing wires, so
-the lane gaps are 80 um (about 185 tracks of met2 and met4). The centre column
-is 480 um, the decision memory and its halos. The outline follows::
+The die is 5.76 mm2 (1.99:1), and the cells, spares and taps fill 54.3% of its
+rows at the start of placement. Band 2 of the outer antennas is the fullest
+part, at 86 to 91% after repair, and the placement stage's global route leaves
+about 9,000 tracks over the adjusted capacity there, all with free tracks
+beneath it, which detailed routing absorbs (r18 and r19). Every macro keeps a
+10 um halo and at least 15 um to the die edge, and each macro row's top edge
+lies 0.8 um above a multiple of 6.9 um, where the router reaches the SRAM pins
+cleanly.
 
-   width   80 + 4 x 683.1 + 480 + 4 x 80 + 25         = 3637.68 um on the site grid
-   height  15 + 416.54 + 340 + 446.46 + 220 + 416.54 + 15 = 1879.52 um with row lifts
-
-The die is 6.84 mm2 (1.94:1). Its rows hold 2.84 mm2, and the cells, spares and
-taps fill 34.2% of them at the start of placement, not the 55% that the
-requirements plan for. The first floorplan had 55% (3462.88 x 1653.76 um,
-bands of 165 um), and its bands could not hold a column's logic: the placer
-spread the lanes over the centre column and the routed layout missed the clock
-by 3.4 ns. The rows that the three-row arrangement leaves free beside the north
-and south rows of the centre column hold most of the difference. Every macro
-keeps a 10 um halo and at least 15 um to the die edge, and each macro row's top
-edge lies 0.8 um above a multiple of 6.9 um, where the router reaches the SRAM
-pins cleanly.
-
-The requirements' goal of at most 5.77 mm2 was tried in four floorplans of
-about 3,390 x 1,700 um and 3,548 x 1,624 um (runs r11 to r14). Moving the
-decision memory into the north row freed the middle row's centre for combine
-and validate, and the centre column's south row took the scheduler and the
-output queue. The bands then lose about 165 um of height while each column
-keeps its width, so an antenna's logic (about 192,000 um2 as scan flops, and
-230,000 um2 with its share of taps, buffers and spares) filled 80 to 88% of
-the rows beside its own three macros, whichever way the height was split
-between the bands and the width between lane gaps and ends. The centre column
-stayed 30 to 60% full. Every attempt overflowed global routing at placement,
-the least by 9,833 tracks (r12, against 1,986 for the kept floorplan), so
-none was routed. The goal stays open in the sign-off pending list with that
-figure.
+Four other arrangements were placed at the outline (runs r11 to r14): the
+centre units in the centre column with narrower crossing boxes, and wider lane
+gaps and ends whose rows beside the north and south macros take antenna logic
+under shorter bands. Those with shorter bands filled band 1 to 85 to 99% and
+overflowed by 43,000 to 63,000 tracks. The first floorplan (r02) had 55% on a
+5.73 mm2 die without the unit plan, and missed the clock by 3.4 ns. Before the
+outline became a goal, the layout used a 6.84 mm2 die (r10, bands of 340 and
+220 um) at 34% of its rows.
 
 Power and clock plan
 --------------------

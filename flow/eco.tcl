@@ -1,7 +1,13 @@
 # ECO: last setup, hold and slew repairs on the routed layout
 
 source flow/load.tcl
-read_db $build_dir/route.odb
+
+# The first round repairs the routed layout, the second its own result: a round's reroutes
+# lengthen some wires, which its closing extraction shows and only another round can repair.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set from [expr {$round == 1 ? "route" : "eco"}]
+set stage [expr {$round == 1 ? "eco" : "eco$round"}]
+read_db $build_dir/$from.odb
 set ::clock_tree_built 1
 read_sdc $layout_sdc
 set_propagated_clock [all_clocks]
@@ -18,10 +24,10 @@ set block [ord::get_db_block]
 # that holds it, else the extraction stage's.
 set parasitics [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne "" ? $::env(ECO_PARASITICS) : ""}]
 foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  read_spef -corner $corner [expr {$parasitics ne "" ? "$parasitics/$name.spef" : "$build_dir/route_$corner.spef"}]
+  read_spef -corner $corner [expr {$parasitics ne "" && $round == 1 ? "$parasitics/$name.spef" : "$build_dir/${from}_$corner.spef"}]
 }
 
-set report $build_dir/eco.rpt
+set report $build_dir/$stage.rpt
 report_wns -max > $report
 report_tns -max >> $report
 report_wns -min >> $report
@@ -48,13 +54,16 @@ foreach net [$block getNets] {
 # wiring.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+# The SRAM outputs may drive only 27.6 fF, and sign-off read one of them 9.5% over the limit
+# that this stage's own extraction met (r22), so loads keep 15% in hand.
+set eco_cap_margin 15
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
 
 # Hold cells on long nets can break the slew limit, so the limits are repaired once more and
 # hold is checked behind them.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin 0 -skip_pin_swap
 
 # Cells that kept their master are locked while the rows are legalized, so that only new and
@@ -100,8 +109,8 @@ global_route -end_incremental
 
 # antennas and detailed route
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $build_dir/eco_drc.rpt
-check_antennas -report_file $build_dir/eco_antennas.rpt
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $build_dir/${stage}_drc.rpt
+check_antennas -report_file $build_dir/${stage}_antennas.rpt
 
 # fill
 source flow/fill.tcl
@@ -109,16 +118,16 @@ fill_rows
 global_connect
 check_placement
 
-write_db $build_dir/eco.odb
+write_db $build_dir/$stage.odb
 
 # reports after the repair
 # The database is written, so extraction may drop the router's patches here.
 foreach {corner rules} {slow max fast min} {
   extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  write_spef $build_dir/eco_$corner.spef
+  write_spef $build_dir/${stage}_$corner.spef
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_$corner.spef
+  read_spef -corner $corner $build_dir/${stage}_$corner.spef
 }
 report_wns -max >> $report
 report_tns -max >> $report

@@ -123,8 +123,10 @@ foreach antenna {0 1 2 3} {
   put_macro [dict get $macros middle $antenna] $x $estimate_y R0
   put_macro [dict get $macros north $antenna] $x $north_y R0
 }
-# In the north row the decision memory faces its write port down to combine in band 1.
-put_macro [dict get $macros centre 0] $decision_x $decision_y [expr {$decision_row eq "north" ? "R0" : "MX"}]
+# The decision memory is mirrored, so its read port faces the logic below it. Its outputs may
+# drive only 0.03 pF: facing the north edge in r19, they missed that by 0.04 pF on the way
+# round the macro, while its inputs can be buffered.
+put_macro [dict get $macros centre 0] $decision_x $decision_y MX
 
 # channel blockages
 # Every net between the two bands runs through the channels of the middle row, the end strips

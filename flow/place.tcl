@@ -71,7 +71,7 @@ proc side_strips {column y_low y_high} {
 proc unit_boxes {region column} {
   global columns decision core halo gap dbu west_reach east_reach crossing_width crossing_side
   global decision_row scheduler_place queue_place centre_left centre_right centre_middle centre_reach_dbu
-  global middle_low middle_high middle_centre south_high north_low validate_place south_centre side_strips
+  global middle_low middle_high middle_centre south_high north_low validate_place south_centre side_strips input_reach
   if {$column ne ""} {
     # A column reaches to the middle of the lane gaps beside it, and into the centre column.
     lassign [dict get $columns $column north] left north_bottom right
@@ -84,7 +84,7 @@ proc unit_boxes {region column} {
       3 { set left [expr {$left - $gap / 2}] }
     }
     if {$column == 0} {
-      set left [expr {$scheduler_place eq "west" ? [lindex [dict get $columns 0 north] 0] + round($west_reach * $dbu) : [$core xMin]}]
+      set left [expr {$scheduler_place eq "west" ? [lindex [dict get $columns 0 north] 0] + round($west_reach * $dbu) : [$core xMin] + round($input_reach * $dbu)}]
     }
     if {$column == 3} { set right [$core xMax] }
     set band2_left $left
@@ -142,6 +142,13 @@ proc unit_boxes {region column} {
       return [list \
         [list $inner_left [expr {$south_high + $halo}] $inner_right [expr {$middle_low - $halo}]] \
         [list $centre_left [expr {$middle_low - $halo}] $centre_right $middle_centre]]
+    }
+    inputs {
+      # The scheduler's input registers stay at the west edge, by the sample pins, when the
+      # rest of the scheduler stands in the centre.
+      lassign [dict get $columns 0 middle] - middle_bottom
+      lassign [dict get $columns 0 south] - - - south_top
+      return [list [list [$core xMin] [expr {$south_top + $halo}] [expr {[$core xMin] + round($input_reach * $dbu)}] [expr {$middle_bottom - $halo}]]]
     }
     west {
       if {$scheduler_place eq "centre"} {

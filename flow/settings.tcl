@@ -39,21 +39,22 @@ set power_net vccd1
 set ground_net vssd1
 
 # floorplan
-# Band heights, lane gaps and the ends follow from the logic of one antenna column
-# (wimble_chest layout flow, Sizing the bands), and the utilization from them.
-set target_utilization 0.34
+# The outline meets the die-area goal at about 2:1 with the decision memory in the north row's
+# centre, so the middle row's centre holds logic. Band heights and lane gaps are derived in the
+# layout flow's notes (Sizing the bands).
+set target_utilization 0.55
 set utilization_tolerance 0.03
 set edge_margin 15.0
 set core_margin 5.0
 set macro_halo 10.0
-set west_end 80.0
-set east_end 25.0
-set lane_gap 80.0
-set centre_width 640.0
-set decision_row middle
+set west_end 20.0
+set east_end 20.0
+set lane_gap 60.0
+set centre_width 495.3
+set decision_row north
 set channel_blockages 1
-set band1_height 220.0
-set band2_height 340.0
+set band1_height 150.0
+set band2_height 255.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -88,9 +89,8 @@ set strap5_pitch 108.8
 set feed_length 6.0
 
 # placement
-# The fences of band 2 are fuller than this and are filled evenly. Elsewhere the cells spread
-# over half the rows, which leaves the wires into combine room in band 1.
-set place_density 0.5
+# The bands are filled to about 70 to 88%, so the placer aims at that density everywhere.
+set place_density 0.62
 # Register names give the unit, the first matching pattern its region; the column is the
 # antenna's. Logic cells join a unit through nets of at most unit_fanout pins.
 set unit_plan {
@@ -102,8 +102,11 @@ set unit_plan {
   {^gen_antenna\[(\d)\]\.u_smooth\.} band2
   {^gen_antenna\[(\d)\]\.u_store\.u_bank_b\.} band2
   {^gen_antenna\[(\d)\]\.u_store\.} band1
+  {^u_reset_sync\.} centre1
   {^u_combine\.} centre1
+  {^u_validate\.u_decisions\.} centre1
   {^u_validate\.} centre2
+  {^u_scheduler\.(?:samples0|tag_fields\[9\])} inputs
   {^u_scheduler\.} west
   {^u_out_queue\.} east
 }
@@ -111,17 +114,25 @@ set unit_fanout 32
 # The output queue registers the soft values that combine forms on the way across, so that
 # logic stays with combine and the queue takes no logic from its inputs.
 set unit_inputs_open {^u_out_queue\.}
-# The scheduler reaches 20 um into column 0 and the output queue 220 um into column 3.
+# The reset synchronizer stands with combine at the die's centre: from the south-west its
+# buffers reached antenna 3 through 40 cells and recovery missed by 5.5 ns (r20).
+# Combine takes the middle row's centre, validate the upper half of the centre column's south
+# row, and the scheduler and output queue its lower half. Antennas 1 and 2 reach 200 um into
+# the centre column's band rows. The scheduler's input registers keep a 40 um strip of band 2
+# at the west edge, by the sample pins: from the centre, two sample inputs missed setup by up
+# to 1.2 ns across the die (r18). Its tag register of status bit 9, tied low in A0, stands
+# there too, because respin A1 feeds it from fft_data[7] (4.8 ns short from the centre, r21).
+set scheduler_place centre
+set queue_place centre
+set validate_place south
+set centre_reach 200.0
+set input_reach 40.0
 set west_reach 20.0
+set east_reach 0.0
 # The two western antennas cross between the bands east of their column, the two eastern ones
 # west of it, so that each middle-row channel next to a column carries one antenna.
 set crossing_side {right right left left}
-set crossing_width 220.0
-set east_reach 220.0
-set centre_reach 70.0
-set scheduler_place west
-set queue_place east
-set validate_place middle
+set crossing_width 300.0
 set side_strips 0
 set spare_reach 100.0
 set spare_share 0.02

@@ -106,6 +106,15 @@ read_sdc $build_dir/views_func.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name wimble_chest_$corner -cell_name $top $handoff/wimble_chest_$corner.lib
 report_clock_latency -digits 3
+proc timing_report {path} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $path
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $path
+  report_wns -max >> $path
+  report_tns -max >> $path
+  report_wns -min >> $path
+  report_tns -min >> $path
+}
+timing_report $handoff/timing_func_$corner.rpt
 
 # shift model
 # The first mode that is named takes the place of the default one and drops its constraints.
@@ -114,3 +123,4 @@ model_sdc constraints/wimble_chest_shift.sdc $build_dir/views_shift.sdc
 read_sdc $build_dir/views_shift.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name wimble_chest_shift_$corner -cell_name $top $handoff/wimble_chest_shift_$corner.lib
+timing_report $handoff/timing_shift_$corner.rpt

@@ -113,6 +113,38 @@ foreach corner $corners {
   }
 }
 
+# IR drop
+check ir.txt {
+  set channel [open $view_path]
+  set text [read $channel]
+  close $channel
+  foreach rail [list $power_net $ground_net] {
+    if {![regexp "Net +: $rail\n(?:\[^\n\]*\n)*?Percentage drop +: (\\S+) %" $text -> drop]} {
+      error "no drop of $rail"
+    }
+  }
+}
+
+# timing reports
+# Each report must end with the slack summary of both checks and show no negative slack.
+foreach corner $corners {
+  foreach mode {func shift} {
+    check timing_${mode}_$corner.rpt {
+      set channel [open $view_path]
+      set text [read $channel]
+      close $channel
+      foreach summary {{wns max} {tns max} {wns min} {tns min}} {
+        if {![regexp "(?n)^$summary (\\S+)" $text -> value] || ![string is double -strict $value]} {
+          error "no $summary line"
+        }
+        if {$value < 0} {
+          error "$summary $value"
+        }
+      }
+    }
+  }
+}
+
 if {$failures} {
   puts "VIEWS FAIL: $failures of the views"
   exit 1

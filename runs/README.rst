@@ -14,6 +14,7 @@ estimated parasitics, unless the note names a sign-off run.
      - Setup WNS (ns)
      - TNS (ns)
      - Hold WNS (ns)
+     - Clock tree at ss (ns)
      - Overflow (tracks)
      - Router DRC
      - Cell area (um2)
@@ -26,6 +27,7 @@ estimated parasitics, unless the note names a sign-off run.
      - n/a
      - n/a
      - n/a
+     - n/a
      - 815,770
      - LANES = 4 chosen: 82,283 cells against 64,401 at LANES = 2
    * - r02
@@ -34,6 +36,7 @@ estimated parasitics, unless the note names a sign-off run.
      - -3.43
      - -796
      - 0.00
+     - n/a
      - 17,837 at placement
      - 0
      - 815,770 synthesized
@@ -43,6 +46,7 @@ estimated parasitics, unless the note names a sign-off run.
      - placement
      - 0.00
      - 0.00
+     - n/a
      - n/a
      - 17,837 to 1,169 at placement
      - n/a
@@ -54,6 +58,7 @@ estimated parasitics, unless the note names a sign-off run.
      - +0.010 (sign-off)
      - 0.00
      - +0.113 (sign-off)
+     - n/a
      - 1,169 at placement
      - 0
      - 1,132,628 after the clock tree
@@ -64,6 +69,7 @@ estimated parasitics, unless the note names a sign-off run.
      - +0.027 (sign-off)
      - 0.00
      - +0.138 (sign-off)
+     - n/a
      - 2,487 at placement
      - 0
      - 1,140,075 after the clock tree
@@ -74,6 +80,7 @@ estimated parasitics, unless the note names a sign-off run.
      - +0.025 (sign-off)
      - 0.00
      - +0.106 (sign-off)
+     - n/a
      - 2,290 at placement
      - 0
      - 1,145,347 after the clock tree
@@ -84,6 +91,7 @@ estimated parasitics, unless the note names a sign-off run.
      - +0.071 (sign-off)
      - 0.00
      - +0.093 (sign-off)
+     - n/a
      - 2,315 at placement
      - 0
      - 1,141,178 after the clock tree
@@ -94,6 +102,7 @@ estimated parasitics, unless the note names a sign-off run.
      - +0.123 (sign-off)
      - 0.00
      - +0.108 (sign-off)
+     - n/a
      - 2,117 at placement
      - 0
      - 1,149,670 after the clock tree
@@ -104,6 +113,7 @@ estimated parasitics, unless the note names a sign-off run.
      - +0.068 (sign-off)
      - 0.00
      - +0.119 (sign-off)
+     - 5.06 to 5.35, skew 0.29
      - 2,117 at placement
      - 0
      - 1,160,918 final
@@ -114,7 +124,85 @@ estimated parasitics, unless the note names a sign-off run.
      - +0.061 (sign-off)
      - 0.00
      - +0.114 (sign-off)
+     - 3.78 to 4.17, skew 0.39
      - see r03 to r09
      - 0
      - 82,288 synthesized
      - sign-off r10: structure, slack, electrical, clocks, routing pass; 11 antenna nets
+   * - r11
+     - r10 flow, runs/r11_settings.tcl
+     - placement
+     - +0.27
+     - 0.00
+     - n/a
+     - n/a
+     - 15,653 at placement
+     - n/a
+     - 924,850 at the start of placement
+     - outline 3387 x 1700 um, decision memory north; bands 82 to 88% full; not routed
+   * - r12
+     - r10 flow, runs/r12_settings.tcl
+     - placement
+     - +0.12
+     - 0.00
+     - n/a
+     - n/a
+     - 9,833 at placement
+     - n/a
+     - 924,850 at the start of placement
+     - antennas 1 and 2 into the centre; outer bands 86 to 88%; not routed
+   * - r13
+     - r15 flow, runs/r13_settings.tcl
+     - placement
+     - -1.32
+     - -355.67
+     - n/a
+     - n/a
+     - 63,042 at placement
+     - n/a
+     - 924,850 at the start of placement
+     - outline 3548 x 1624 um, rows beside macros; band 1 85 to 99%; not routed
+   * - r14
+     - r15 flow, runs/r14_settings.tcl
+     - placement
+     - +0.17
+     - 0.00
+     - n/a
+     - n/a
+     - 43,270 at placement
+     - n/a
+     - 924,850 at the start of placement
+     - r13 with balanced bands; no outline attempt routable at placement
+   * - r15
+     - 4431a67
+     - GDS
+     - +0.070 (sign-off)
+     - 0.00
+     - +0.095 (sign-off)
+     - 3.50 to 3.82, skew 0.32
+     - see r10
+     - 0
+     - 82,288 synthesized
+     - sign-off r15: antenna passes with sign-off's cell LEF, traced SRAM gate areas and a tie per load
+   * - r16
+     - f539795
+     - GDS
+     - -0.10
+     - -0.27
+     - 0.00
+     - 5.10 to 5.37, skew 0.27
+     - see r10
+     - 0
+     - 82,288 synthesized
+     - respin groups sized from the A1 trial; the tree deepened to 14 to 17 levels
+   * - r17
+     - dd76171
+     - GDS
+     - 0.00
+     - 0.00
+     - 0.00
+     - 3.76 to 4.08, skew 0.32
+     - see r10
+     - 0
+     - 82,288 synthesized
+     - clusters within 200 um, pilot-decode group, spare diodes

@@ -28,3 +28,6 @@ set unit_plan {
   {^u_out_queue\.} east
 }
 set threads 6
+set input_reach 0.0
+set validate_place middle
+set crossing_width 220.0

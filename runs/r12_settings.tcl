@@ -30,3 +30,4 @@ set unit_plan {
 set threads 6
 set crossing_width 300.0
 set validate_place south
+set input_reach 0.0

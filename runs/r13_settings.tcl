@@ -32,3 +32,4 @@ set unit_plan {
   {^u_scheduler\.} west
   {^u_out_queue\.} east
 }
+set input_reach 0.0

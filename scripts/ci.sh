@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every check of a landing in order and closes with one line of counts.
+# Runs every check of a landing and closes with one line of counts.
 # A step that fails while signoff/pending lists its key is a listed miss: it is
 # printed as such and does not fail the run.
 set -u -o pipefail
@@ -8,9 +8,6 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
-passed=0
-failed=0
-listed=0
 
 pending_reason() {
   [ -f signoff/pending ] || return 1
@@ -18,47 +15,79 @@ pending_reason() {
 }
 
 # step NAME PENDING_KEY COMMAND...
+# Each step leaves its verdict line in $logs/NAME.verdict, so steps may run side by side.
 step() {
   local name=$1 key=$2
   shift 2
   local start=$SECONDS
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    printf 'PASS   %-18s %5d s\n' "$name" $((SECONDS - start))
+    printf 'PASS   %-18s %5d s\n' "$name" $((SECONDS - start)) > "$logs/$name.verdict"
     return 0
   fi
   local reason
   if [ -n "$key" ] && reason=$(pending_reason "$key"); then
-    listed=$((listed + 1))
-    passed=$((passed + 1))
-    printf 'LISTED %-18s %5d s  %s\n' "$name" $((SECONDS - start)) "$reason"
+    printf 'LISTED %-18s %5d s  %s\n' "$name" $((SECONDS - start)) "$reason" > "$logs/$name.verdict"
     return 0
   fi
-  failed=$((failed + 1))
-  printf 'FAIL   %-18s %5d s  see %s\n' "$name" $((SECONDS - start)) "$logs/$name.log"
-  tail -n 15 "$logs/$name.log" | sed 's/^/       /'
+  {
+    printf 'FAIL   %-18s %5d s  see %s\n' "$name" $((SECONDS - start)) "$logs/$name.log"
+    tail -n 15 "$logs/$name.log" | sed 's/^/       /'
+  } > "$logs/$name.verdict"
   return 1
 }
 
-# function
-step model "" make model
-step cases "" make cases
-step bench "" make bench
-step reset_xcheck "" make check-reset
-step signoff_function "" make signoff-function
+# function, beside the layout
+# The simulator and the function checks take few cores, so they run while the layout is built.
+function_steps() {
+  step model "" make model
+  step cases "" make cases
+  step bench "" make bench
+  step reset_xcheck "" make check-reset
+  step a1_bench "" bash scripts/a1_bench.sh
+  step signoff_function "" make signoff-function
+}
 
-# layout at full size
-if step flow "" make finish; then
+# layout at full size, then its checks; the sign-off groups run beside the own checks
+layout_steps() {
+  step flow "" make finish || return 0
   step flow_gate "" python3 scripts/flow_gate.py build/flow
+  step signoff_slack "" make signoff-slack &
+  step respin_a1 "" make a1-finish a1-equiv xor &
+  step signoff_early "" make signoff-early
   step floorplan "" make check-floorplan
   step floorplan_bad "" make check-floorplan-bad
-  step signoff_early "" make signoff-early
-  step signoff_slack "" make signoff-slack
   step spare_coverage spare_coverage make check-spares
   step scan_flush "" make check-scan-flush
   step equivalence "" make equiv
-fi
+  wait
+}
 
+start=$SECONDS
+function_steps &
+layout_steps
+wait
+
+order="model cases bench reset_xcheck a1_bench signoff_function flow flow_gate signoff_early
+  floorplan floorplan_bad signoff_slack spare_coverage scan_flush equivalence respin_a1"
+passed=0
+failed=0
+listed=0
+for name in $order; do
+  verdict=$logs/$name.verdict
+  if [ ! -f "$verdict" ]; then
+    [ -f "$logs/flow.verdict" ] && grep -q '^FAIL' "$logs/flow.verdict" && continue
+    printf 'FAIL   %-18s left no verdict\n' "$name"
+    failed=$((failed + 1))
+    continue
+  fi
+  cat "$verdict"
+  case $(head -c 4 "$verdict") in
+    PASS) passed=$((passed + 1)) ;;
+    LIST) passed=$((passed + 1)); listed=$((listed + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
+echo "wall time $((SECONDS - start)) s"
 echo "$listed listed misses (signoff/pending)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -47,8 +47,8 @@ def main():
     misses = []
     notes = []
 
-    # router violations of both routing stages
-    for name in ("route_drc.rpt", "eco_drc.rpt"):
+    # router violations of every routing stage
+    for name in ("route_drc.rpt", "eco_drc.rpt", "eco2_drc.rpt"):
         drc = read(folder / name)
         violations = len(re.findall(r"^\s*violation type", drc, re.M))
         if violations:

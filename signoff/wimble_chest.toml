@@ -11,8 +11,8 @@ synth = "$synthesis/wimble_chest.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The layout reads run-time copies of the SRAM LEFs that give every input pin an
-# antenna gate area, so that antenna repair protects the nets into the macros.
+# The layout reads run-time copies of the SRAM LEFs that give each input pin the
+# gate area it drives in the kit's transistor netlist.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
