@@ -55,8 +55,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 # The SRAM outputs may drive only 27.6 fF, and sign-off read one of them 9.5% over the limit
-# that this stage's own extraction met (r22), so loads keep 15% in hand.
-set eco_cap_margin 15
+# after the first two rounds (r22), where this stage's own extraction had met it, so the second
+# round keeps 15% of every load limit in hand.
+set eco_cap_margin [expr {$round == 1 ? $eco_slew_margin : 15}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
