@@ -1,117 +1,102 @@
 wimble-chest integration notes
 ==============================
 
-``wimble_chest`` reaches the chip as one hardened sky130hd block of 109,791
-standard cells without fill, decap and taps (82,288 of them from synthesis)
-and 13 SRAM macros, 3637.68 x 1879.52 um, clocked at 108 MHz (9.259 ns). Its
-signals are routed on met1 to met4, and met5 carries only its supply straps.
-Every figure on this page is from r10, the layout that the committed flow
-builds (Runs, row r10), unless it names another run.
+``wimble_chest`` reaches the chip as one hardened sky130hd block of 3387.44 x
+1700.00 um (5.76 mm2), clocked at 108 MHz (9.259 ns). It holds 13 SRAM macros
+and 106,695 standard cells without fill, decap and taps (82,288 instances came
+from synthesis). Its signals are routed on met1 to met4, and met5 carries only
+the supply straps. Figures on this page are from r22, the layout that the flow
+now builds (``build/r22``), unless they name another run. Figures of the
+metal-only respin are from A1 on r22 (``build/a1_r22``).
 
 Views
 -----
 
-``make views`` writes the hand-off into ``$(FLOW_DIR)/handoff`` once the
-layout is finished, and then reads every view back. ``FLOW_DIR`` selects the
-layout (``build/flow`` for r10).
+``make views`` builds the hand-off of A0 (``views-a0``) and of A1
+(``a1-views``) from the finished layouts and then reads the views back. With
+the defaults it writes ``build/flow/handoff`` and ``build/a1/flow/handoff``,
+and ``FLOW_DIR`` and ``A1_DIR`` select other layouts (``build/r22`` and
+``build/a1_r22`` for this page). The views of r22 and of A1 on r22 have not
+been made yet.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Size (r10)
    * - layout, pins drawn on their metal
      - ``wimble_chest.gds``
-     - 172 MB
    * - routed netlist, scan chains stitched, without fill, decap and taps
      - ``wimble_chest.v``
-     - 16.3 MB
    * - abstract
      - ``wimble_chest.lef``
-     - 90 kB
    * - timing model, functional mode, one for each corner
      - ``wimble_chest_CORNER.lib``
-     - 472 to 558 kB
    * - timing model, scan shift mode, one for each corner
      - ``wimble_chest_shift_CORNER.lib``
-     - 472 to 558 kB
-   * - parasitics of every net, one for each corner
+   * - parasitics of all nets, one for each corner
      - ``wimble_chest_CORNER.spef``
-     - 170 to 181 MB
+   * - worst paths and slack totals for each mode (``func``, ``shift``) and
+       corner
+     - ``timing_MODE_CORNER.rpt``
+   * - static IR drop of each rail, from sign-off's IR analysis
+     - ``ir.txt``
    * - constraints of both modes, with the files that they source
      - ``constraints/wimble_chest_func.sdc``, ``_shift.sdc``, ``_flow.sdc``,
        ``_common.sdc``
-     - 5 kB
-
-The constraints folder also holds ``_layout.sdc``, which only the layout
-stages read. Neither mode sources it.
-
-Each corner's models and SPEF are made in a session of their own, with only
-that corner's cell Liberty loaded. With several corners in one session, the
-fast model would take the slow clock-to-output delay and hide hold misses at
-the chip. The models are written from the mode's constraints without their
-``set_driving_cell`` lines, because a driver on the clock port would be counted
-into every arc. The SPEF comes from the same extraction that times the models.
+   * - layout XOR against A0 (A1 only)
+     - ``xor.txt``
 
 The mode files source the others by their path from the folder of the views,
-and the port budgets source the sign-off tool's helper
-(``/opt/signoff/sdc.tcl``). The functional file holds ``scan_en`` and
-``test_mode`` at 0 and reads the layout flow's constraints. The shift file
-puts ``scan_clk`` (40 ns) on ``clk``.
+and the port budgets source the sign-off tool's SDC procedures
+(``/opt/signoff/sdc.tcl``). The folder also holds ``_layout.sdc``, which only
+the layout stages read. Each corner's model, SPEF and reports are made in a
+session with only that corner's cell Liberty loaded, because with several
+corners the fast model would take the slow clock-to-output delay and hide hold
+misses at the chip. The models are written without the constraints'
+``set_driving_cell`` lines, since a driver on the clock port would be counted
+into all arcs.
 
-``make views`` ends with a check that every view is there, is not empty and
-reads back: the GDS as a whole stream, the netlist linked against the cells,
-each SPEF against that netlist, each mode's constraints, the LEF (whose signal
-pins must be the netlist's ports) and each model. ``make views-check-bad``
-breaks a copy of the hand-off and passes only if the check fails on it. Note
-that ``make views`` depends on the finished layout, so it reruns the layout if
-the flow's settings have changed since. The views of an older layout as it
-stands are made with ``make views FLOW_DIR=build/flow -o build/flow/finish.odb``,
-for example. ``make -n views`` lists every stage even when none would run,
-because make cannot see under ``-n`` that the stages' sum files stay
-unchanged.
+The read-back check needs each view to be present and not empty. The GDS must
+be a whole stream, the netlist must link, each SPEF must read against it, the
+LEF's signal pins must be the netlist's ports and ``ir.txt`` must give both
+rails. Note that each timing report must also be free of negative slack. The
+views therefore pass only on a layout that meets timing at all three corners
+in both modes. ``make views-check-bad`` cuts the typical SPEF and the slow
+model of a copy and drops its shift SDC, and passes only if the check fails on
+exactly those three.
 
 Corners
 -------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Cells
-     - Extraction rules
-     - Clock insertion delay (ns)
-     - Mean clock arrival (ns)
-   * - slow
-     - ``ss_100C_1v60``
-     - ``rules.openrcx.sky130A.max.calibre``
-     - 3.52 to 4.30
-     - 4.16
-   * - typical
-     - ``tt_025C_1v80``
-     - ``rules.openrcx.sky130A.nom.calibre``
-     - 1.96 to 2.40
-     - 2.34
-   * - fast
-     - ``ff_n40C_1v95``
-     - ``rules.openrcx.sky130A.min.calibre``
-     - 1.30 to 1.60
-     - 1.56
+=======  =================  ==========  ===============  ============
+Corner   Cells              Extraction  Clock insertion  Mean clock
+                            rules       delay (ns)       arrival (ns)
+=======  =================  ==========  ===============  ============
+slow     ``ss_100C_1v60``   max         3.32 to 3.92     3.91
+typical  ``tt_025C_1v80``   nom         from the views   2.18
+fast     ``ff_n40C_1v95``   min         from the views   1.45
+=======  =================  ==========  ===============  ============
 
 The SRAMs have a typical view only, which stands in at every corner behind a
-10% derate on the macros' own delays (5% on everything else). The extraction
-takes the kit's ``*.calibre`` rules, as sign-off does. The insertion delay is
-the views' own figure. It runs from the ``clk`` pin to the earliest and the
-latest clock pin of a register or SRAM, with the derates. The mean arrival is
-sign-off's, from its restricted run on r10, and the port budgets count from
-it.
+10% derate on the macros' own delays (5% on everything else), so figures of
+paths through a macro are estimates. The extraction takes the kit's
+``rules.openrcx.sky130A.*.calibre`` rules, as sign-off does.
+
+The insertion delay runs from the ``clk`` pin to the earliest and the latest
+clock pin of a register or SRAM. The slow figure comes from the clock tree
+stage of r22, on estimated wires. Each corner's session in ``make views``
+reports the delay on the extracted layout, and the views of the final run will
+give all three. The mean arrival is from sign-off's restricted run on r22
+(``build/signoff/r22``), and the port budgets count from it.
 
 Pins
 ----
 
 Signal pins sit on the block's edge, met3 on the west and east edges and met2
-on the south edge. No pin is on the north edge.
+on the south edge. No pin is on the north edge. The met3 pins are 0.8 x 0.3 um
+on a 1.36 um pitch and the met2 pins 0.14 x 0.485 um. Spans run from the first
+pin shape to the last in r22's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -119,94 +104,100 @@ on the south edge. No pin is on the north edge.
    * - Edge
      - Layer
      - Ports
+     - Pins
      - Span (um)
    * - west
      - met3
      - ``fft_valid``, ``fft_ready``, ``fft_data[95:0]``, ``fft_channel[2:0]``,
        ``fft_subcarrier[5:0]``, ``fft_kind[1:0]``
-     - y 435.39 to 768.89
+     - 109
+     - y 435.39 to 653.29
    * - east
      - met3
      - ``dec_valid``, ``dec_ready``, ``dec_soft[29:0]``, ``dec_channel[2:0]``,
        ``dec_subcarrier[5:0]``, ``dec_kind``
-     - y 1239.15 to 1394.49
+     - 42
+     - y 435.39 to 491.45
    * - south
      - met2
      - ``clk``, ``rst_n``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``,
        ``test_mode``
-     - x 1606.48 to 2085.94
+     - 36
+     - x 1446.40 to 1940.58
 
-The ``fft_*`` pins lie beside the scheduler in band 2 and the ``dec_*`` pins
-beside the output queue in band 1 (wimble_chest layout flow, Pins). ``clk`` is
-centred at x = 1927.63 um on the south edge, below the centre column where the
-tree is rooted. The abstract blocks li1 to met4 over the whole block.
+Both streams meet the block level with band 2, where the scheduler's input
+registers keep their strip by the west edge (the specification, Floorplan).
+From west to east the south edge carries ``scan_out``, ``rst_n``,
+``test_mode``, ``scan_en``, ``clk`` and ``scan_in``. ``clk`` is centred at
+x = 1693.95 um, below the centre column where the tree is rooted. The abstract
+blocks all layers up to met4 over the whole block.
 
 Power
 -----
 
-The supplies are ``vccd1`` and ``vssd1``. Each has 17 horizontal met5 straps,
-3.2 um wide at a pitch of 108.8 um, which run across the whole block. The
-``vccd1`` straps are centred 32.64 um above the south edge and every 108.8 um
-after, up to 1773.44 um. The ``vssd1`` straps lie 54.4 um above each ``vccd1``
-strap, from 87.04 to 1827.84 um. Every strap ends in a supply pin at both the
-west and the east edge (6 um long), and the grid is designed to be fed at both
-ends. Between its pins a strap is a blockage in the abstract, so that the chip
-routes nothing into it.
+The supplies are ``vccd1`` and ``vssd1``. Inside the block the grid has met1
+rails along the rows and met4 straps in pairs on a 54.9 um pitch. The
+horizontal met5 straps, 3.2 um wide on a pitch of 108.8 um, run across the
+whole width and cross the macros' met4 supply bars. They belong to the chip's
+grid.
+
+===========  ===========  ==============================  =========
+Rail         met5 straps  First and last centre (um from  Feed pins
+                          the south edge)
+===========  ===========  ==============================  =========
+``vccd1``    16           32.64 and 1664.64               32
+``vssd1``    15           87.04 and 1610.24               30
+===========  ===========  ==============================  =========
+
+Each ``vssd1`` strap lies 54.4 um above a ``vccd1`` strap. Every strap ends in
+a met5 feed pin, 6 um long and as high as the strap, at the west edge (x 0 to
+6 um) and at the east edge (x 3381.44 to 3387.44 um). Between its pins a strap
+is a blockage in the abstract, so that the chip routes nothing into it.
+
+The locked limits allow the block a static drop of 3% on each rail. This is
+its share of the chip's budget, counted from the feed pins, and the chip's
+grid up to the pins comes on top of it. Sign-off's IR analysis computes the
+static drop of each rail at the workload's power, with the supply entering at
+the feed pins. It takes the SRAMs' power from the limits (3.0 mW for each
+512x32 macro and 1.5 mW for the decision memory), which makes its result an
+estimate. ``make views`` runs the analysis for each layout and writes
+``ir.txt``, which has not been done for r22 or for A1 on r22.
+
+.. note::
+
+   The block's own drop at the workload's power is given in the README's
+   targets table, from the sign-off run of the release.
 
 Clock
 -----
 
 ``clk`` drives every register, the 78 clock gates and the 18 SRAM clock pins
-in use through the block's own tree. Sign-off counts 18,531 clock pins at its
-leaves. The models carry the tree's insertion delay in their arcs, so the hold
-time at an input is large (2.5 to 3.1 ns at the slow corner for
-``fft_data[0]``, over the model's slew table). The chip's tree must therefore
-reach ``clk`` earlier than its own registers by about the block's insertion
-delay. At the slow corner sign-off reads 0.43 ns of skew over the whole tree,
-and the skew among the 926 registers at the ports is in the checks below.
+in use through the block's tree, which in r22 has 7 to 11 levels and 18,109
+clock pins. The models carry the tree's insertion delay in their arcs, so the
+hold time at an input is large. The chip's tree must therefore reach ``clk``
+earlier than its other registers by about the block's mean arrival. The clock
+tree stage of r22 reported 0.60 ns of skew at the slow corner on estimated
+wires, and sign-off's restricted run (``build/signoff/r22``) read 0.37 ns over
+the whole tree. The skew among the 926 registers at the ports is in the checks
+below.
 
 Port budgets
 ------------
 
-The specification's limits give each port a share of the period. The chip may
-take up to the input delay from its launching edge to an input pin, and up to
-the output delay from an output pin to its capturing edge, with both edges
-counted at the mean clock arrival of the block's registers. Every minimum is
-0.
+The locked limits give each port a share of the period. The chip may take up
+to the input delay from its launching edge to an input pin, and up to the
+output delay from an output pin to its capturing edge, with both edges counted
+at the mean clock arrival of the block's registers. Every minimum is 0, and
+the budgets assume a ``sky130_fd_sc_hd__buf_2`` driving each input.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Mode
-     - Input delay (ns)
-     - Output delay (ns)
-     - Driver
-     - Load (fF)
-   * - ``fft_*``
-     - functional
-     - 3.7
-     - 3.7
-     - ``sky130_fd_sc_hd__buf_2``
-     - 10
-   * - ``dec_*``
-     - functional
-     - 4.6
-     - 4.6
-     - ``sky130_fd_sc_hd__buf_2``
-     - 30
-   * - others
-     - functional
-     - 4.6
-     - 4.6
-     - ``sky130_fd_sc_hd__buf_2``
-     - 20
-   * - all
-     - scan shift
-     - 16.0
-     - 16.0
-     - ``sky130_fd_sc_hd__buf_2``
-     - 20
+==========  ==========  ================  =================  =========
+Ports       Mode        Input delay (ns)  Output delay (ns)  Load (fF)
+==========  ==========  ================  =================  =========
+``fft_*``   functional  3.7               3.7                10
+``dec_*``   functional  4.6               4.6                30
+others      functional  4.6               4.6                20
+all         scan shift  16.0              16.0               20
+==========  ==========  ================  =================  =========
 
 The clock has 0.3 ns of setup and 0.05 ns of hold uncertainty in both modes.
 The whole block is held to a slew of 0.75 ns.
@@ -215,40 +206,32 @@ Reset, scan and test
 --------------------
 
 ``rst_n`` is asserted asynchronously and released through the two-flop
-synchronizer ``u_reset_sync``. In the functional mode it has no input delay,
-and its wire to the synchronizer is bounded to one period (9.259 ns) without a
-hold check.
+synchronizer ``u_reset_sync``. It has no input delay, and its wire to the
+synchronizer is bounded to one period without a hold check.
 
-Every flip-flop is a scan flop. The 18,513 scan flops, spares included, form 16
-chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold 1,157 flops
-and chain 15 holds 1,158. All of them are on ``clk``, so no lockup latch is
-needed. ``scan_en`` high shifts the chains. It is buffered as a tree inside the
-block. ``test_mode`` high forces every clock gate on and takes ``rst_n``
-straight to the registers, past the synchronizer. Note that ``scan_out[i]`` is
-driven from the last flop of chain ``i`` in every mode, so it toggles in
-functional operation too, although the RTL ties it low.
+Every flip-flop is a scan flop. The 18,091 scan flops of r22, spares included,
+form 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0, 3, 6, 9 and
+12 hold 1,130 flops and the other eleven hold 1,131. All of them are on
+``clk``, so no lockup latch is needed. ``scan_en`` is buffered as a tree
+inside the block. ``test_mode`` high forces every clock gate on and takes
+``rst_n`` straight to the registers, past the synchronizer. Note that
+``scan_out[i]`` is driven from the last flop of chain ``i`` in both modes, so
+it toggles in functional operation too, although the RTL ties it low.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - ``scan_en``
-     - ``test_mode``
-     - Clock
-   * - functional
-     - 0
-     - 0
-     - ``core_clk``, 9.259 ns
-   * - scan shift
-     - 1
-     - 1
-     - ``scan_clk``, 40 ns
+==========  ===========  =============  ========================
+Mode        ``scan_en``  ``test_mode``  Clock
+==========  ===========  =============  ========================
+functional  0            0              ``core_clk``, 9.259 ns
+scan shift  1            1              ``scan_clk``, 40 ns
+==========  ===========  =============  ========================
 
 What the chip provides
 ----------------------
 
 * The met5 grid continues into the block's straps at their heights and width,
-  and feeds every strap at both the west and the east edge.
+  and feeds each strap at both the west and the east edge.
+* The chip's grid keeps its drop up to the feed pins within the rest of
+  the chip's IR-drop budget.
 * No signal crosses the block on any layer. met1 to met4 are blocked in the
   abstract, and met5 between the straps must stay free as well, although the
   abstract leaves it open.
@@ -256,63 +239,127 @@ What the chip provides
 * ``scan_en`` and ``test_mode`` are held at 0 in functional operation.
 * The chip's clock tree allows for the block's insertion delay.
 
-Checks of r10
--------------
+Metal-only respin A1
+--------------------
+
+A1 changes the function in two ways (the specification, Metal-only respin A1).
+A data beat is accepted only if the A0 rule accepts it and the antenna-summed
+power of its old estimate reaches 1024 (``Q >= 1024``). Status bit 9 becomes a
+sticky pilot-failure bit, which a configuration beat clears with ``fft_data``
+bit 7. Both changes use spare cells that A0 already places, and A0 registers
+whose inputs move to new nets.
+
+Only the mcon, met1 to met4 and via1 to via3 masks change. The chip must
+re-order those eight masks (mcon, met1, via1, met2, via2, met3, via3, met4)
+and can reuse all other masks of A0. The pins, the abstract and the timing
+model's arcs are those of A0, apart from the paths through the accept register
+and the status word. Of these only the clear bit reaches a port. It enters at
+``fft_data[7]``, which now also loads ``u_scheduler.tag_fields[9]``, and the
+setup and hold arcs of that pin are A1's.
+
+.. table:: Spare cells used by A1 on r22
+
+   =================  ==========  =====  ====  ====
+   Change             Scan flops  NAND2  NOR2  MUX2
+   =================  ==========  =====  ====  ====
+   power term         11          7      15    1
+   pilot-failure bit  1           3      3     19
+   =================  ==========  =====  ====  ====
+
+Ten of the pilot-failure bit's MUX2 serve as repeaters on the long routes of
+the flag, the pilot decode and the clear bit. No inverter was needed, and the
+60 cells were each taken within 73 um of the point that the ECO chose. The
+multiplexer, the pilot-failure flop and its gates stand within 22 um of the
+accept register.
+
+We check that A1 is metal-only by a layout XOR against A0. Every layer but
+mcon, met1 to met4 and via1 to via3 (with their pin and label purposes) must
+XOR empty, and the top cell's instances must be the same apart from the
+router's via cells. ``make xor-bad`` proves the check on copies of A0, where a
+moved cell and an added poly shape must fail and a met2 wire with a via2 must
+pass. A1 is built on the finished A0 in three steps:
+
+#. ``make a1-finish`` patches a copy of the tree, synthesizes it, applies the
+   metal-only ECO to A0's layout and finishes A1.
+#. ``make xor`` writes the XOR report, whose last line must read
+   ``XOR: EMPTY``.
+#. ``make views`` makes the views of both layouts, with ``xor.txt`` in A1's.
+
+Note that A1 on r22 was built on r22 before its last ECO change. Because the
+ECO's inputs include A0's layout, ``make a1-finish`` builds A1 again on r22 as
+it now stands.
+
+Checks
+------
+
+The flow ran on r22 through the finished GDS, with a second ECO round on the
+first one's result, and A1 on r22 was finished from the respin's ECO. The
+figures below come from the layout tool, on its extraction at the slow and
+fast corners.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
-     - Time
-   * - ``make views``: 16 views read back
-     - pass
-     - 91 s
-   * - ``make views-check-bad``: a cut SPEF, a cut model and a missing SDC
-     - fails on exactly those three
-     - 6 s
-   * - ``make equiv``: ``final.v`` against the RTL, with ``scan_en`` and
-       ``test_mode`` at 0 and ``scan_out`` left out
-     - equal
-     - 86 s, 30 s of it synthesis
-   * - ``make equiv-bad``: one NAND2 of ``final.v`` turned into a NOR2
-     - a difference at ``dec_soft[5]``, traced to that gate
-     - 116 s
+     - r22
+     - A1 on r22
+   * - unrouted nets, placement and macro errors, open supplies
+     - none
+     - none
+   * - router and antenna violations after the ECO
+     - none
+     - none (124 nets rerouted)
+   * - worst setup slack at the slow corner
+     - -0.59 ns (TNS -7.51 ns), from
+       ``gen_antenna[1].u_smooth.gen_channel[5].channel_exponent_register[1]``
+       into ``u_scheduler.gen_channel[*].channel_min_exponent[1]``
+     - -0.27 ns (TNS -0.38 ns), equal to its A0 base
+   * - worst hold slack at the fast corner
+     - +0.09 ns
+     - +0.09 ns, equal to its A0 base
+   * - slew, capacitance and fanout
+     - 2 pins at 0.83 ns of slew
+     - no pin over its limit
+   * - setup slack of A1's new paths at the slow corner
+     - n/a
+     - +0.92 ns into ``u_validate.accept``, +0.55 ns into the pilot-failure
+       flop
 
-Sign-off's restricted run on r10 covered structure, slack, electrical, clocks,
-routing and antennas.
+Neither of sign-off's restricted runs saw r22 as it now stands.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
-   * - structure
-     - pass, no net with two drivers
-   * - slack, 45 items
-     - pass, setup +0.061 ns at ``ss_100C_1v60`` in the functional mode and
-       hold +0.114 ns at ``ff_n40C_1v95`` in both modes
+     - ``build/signoff/r22``
+     - ``build/signoff/r22b``
+   * - slack
+     - pass, setup +0.016 ns at ``ss_100C_1v60`` from ``dec_ready`` into
+       ``u_out_queue.pending[1]``, hold +0.078 ns at ``ff_n40C_1v95``
+     - fail, setup -0.176 ns at ``ss_100C_1v60`` from ``dec_ready`` into
+       ``u_out_queue.head[31]``, 1 of 36,876 endpoints
    * - electrical
-     - no miss of its own, no pin over its slew, capacitance or fanout
-       limit, and every port buffered
-   * - clocks, 10 items
-     - pass, port skew 0.19 ns at the slow corner (at most 0.5 ns) and clock
-       slew 121 ps at the typical corner (at most 150 ps)
-   * - routing
-     - pass, no open, short or rule violation, and no net above met4
+     - fail, ``gen_antenna[2].u_store.u_bank_b.u_macro/dout0[11]`` at
+       30.18 fF against the SRAM's 27.56 fF (estimate)
+     - pass, 19 items
+   * - clocks
+     - pass, port skew 0.19 ns at the slow corner (at most 0.5 ns), clock
+       slew 128 ps at the typical corner (at most 150 ps)
+     - not run
    * - antenna
-     - open, 11 nets on met4 over their ratio, worst at
-       ``gen_antenna[2].u_store.u_bank_a.u_macro/din0[4]`` (4,702 against
-       400)
+     - pass, no net over its ratio
+     - not run
 
-The electrical check failed only because it found nothing left under the r02
-row of ``signoff/pending``, and that row has since been removed. The 11
-antenna nets are listed as open in ``signoff/pending``. The layout tool's own
-antenna check passes them, so its repair never acts on them.
+After the first run the ECO kept 15% in hand on loads, and after the second
+its repair was let spend more area on slack, which gave r22 as described here.
+Not run on r22: the views, the equivalence check, the floorplan, spare and
+scan-flush checks, and the other checks of a whole sign-off run, DRC, LVS and
+IR drop among them. Not run on A1 on r22: the XOR, the equivalence check, the
+respin's bench and its views.
 
-DRC and LVS were not run on r10. They ran on r09 in its whole sign-off run,
-as did the checks of placement, macros, the power grid, IR drop, corners and
-parasitics, none of which ran on r10 either. r10 has had no whole sign-off run
-of its own. The repair of its antenna nets will change the routing, and with it
-the GDS and the SPEF, so the views of r10 serve the chip's floorplan and timing
-until a later layout replaces them.
+Sign-off
+--------
+
+The whole sign-off runs of A0 and A1 (``make signoff``) are recorded in
+``runs/signoff.csv`` and summarized in the README. This page does not repeat
+their results.
