@@ -206,3 +206,58 @@ estimated parasitics, unless the note names a sign-off run.
      - 0
      - 82,288 synthesized
      - clusters within 200 um, pilot-decode group, spare diodes
+   * - r18
+     - 9343723 with runs/r12_settings.tcl
+     - GDS
+     - -1.20 (two sample inputs)
+     - -1.82
+     - 0.00
+     - 3.29 to 3.81, skew 0.52
+     - 10,064 at global route, all with free tracks
+     - 0
+     - 924,850 at the start of placement
+     - r12 routed: the outline floorplan routes; scheduler inputs miss from the centre
+   * - r19
+     - r18 as default, input registers west
+     - GDS
+     - -2.04 (reset recovery)
+     - -114.49
+     - 0.00
+     - 3.52 to 3.77, skew 0.25
+     - as r18
+     - 0
+     - 924,850 at the start of placement
+     - reset synchronizer at the south edge, repair chain of 30 buffers
+   * - r20
+     - r19, decision memory mirrored
+     - GDS
+     - -5.47 (reset recovery)
+     - -266.08
+     - 0.00
+     - 4.91 to 5.34, skew 0.43
+     - as r18
+     - 0
+     - 924,850 at the start of placement
+     - synchronizer at the south-west; design-wide fanout limit taken out again
+   * - r21
+     - r20, synchronizer at the centre, accept reserve
+     - GDS
+     - -0.35 (ECO round 2)
+     - -3.99
+     - 0.00
+     - 3.66 to 4.09, skew 0.43
+     - as r18
+     - 0
+     - 924,850 at the start of placement
+     - sign-off r21: -0.099 ns on lane 0, electrical passes; A1 trial misses on fft_data[7]
+   * - r22
+     - d722416
+     - GDS
+     - +0.017 (sign-off)
+     - 0.00
+     - +0.078 (sign-off)
+     - 3.32 to 3.92, skew 0.60
+     - as r18
+     - 0
+     - 924,850 at the start of placement
+     - status bit 9 register by the pins; ECO variants r22a to r22d; the A0 of the whole sign-off runs
