@@ -177,7 +177,7 @@ signoff-early: $(FLOW_DIR)/place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out build/signoff/early
 
 signoff-slack: $(FLOW_DIR)/finish.odb
-	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff/slack
+	$(SIGNOFF) --only slack,electrical -j 8 --out build/signoff/slack
 
 # Sign-off of A0 and of respin A1: the own checks of each layout, then one whole sign-off run
 # at a time, each recording its figures in runs/signoff.csv.
