@@ -181,7 +181,7 @@ signoff-slack: $(FLOW_DIR)/finish.odb
 
 # Sign-off of A0 and of respin A1: the own checks of each layout, then one whole sign-off run
 # at a time, each recording its figures in runs/signoff.csv.
-# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+# SIGNOFF_FLAGS adds options to both runs, such as -j 12.
 SIGNOFF_A1 = signoff run signoff/wimble_chest_a1.toml -D a0=$(FLOW_DIR) -D a1=$(A1_DIR)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-a0 signoff-a1 release
@@ -198,7 +198,8 @@ signoff-a1: $(FLOW_DIR)/finish.odb
 	bash scripts/a1_bench.sh
 	$(SIGNOFF_A1) --record $(SIGNOFF_FLAGS)
 
-# The release bars leave no item open, so every listed miss fails here. Both runs are made
+# The release bars leave no item open, so every listed miss fails here. A release compares its
+# figures with those that make signoff recorded, so it runs after it. Both runs are made
 # whatever the first one says.
 release: $(FLOW_DIR)/finish.odb a1-finish
 	@status=0; \
@@ -235,9 +236,7 @@ views-a0: $(HANDOFF)/wimble_chest.lef $(foreach corner,$(HANDOFF_CORNERS),$(HAND
 # static IR drop of each rail at the workload's power, from sign-off's own analysis
 # $(call ir_report,signoff command,folder)
 ir_report = $(1) --only power,ir --out $(2)/signoff_ir > $(2)/signoff_ir.log 2>&1; \
-	for rail in vccd1 vssd1; do \
-	  sed -n '/IR report/,/^####*$$/p' $(2)/signoff_ir/ir/$$rail.log | grep . || exit 1; \
-	done > $(2)/ir.txt
+	for rail in vccd1 vssd1; do grep -A 10 'IR report' $(2)/signoff_ir/ir/$$rail.log || exit 1; done > $(2)/ir.txt
 
 $(HANDOFF)/ir.txt: $(SUMS)/views.sum
 	@mkdir -p $(@D)
