@@ -546,8 +546,8 @@ crossings, and the centre column is the decision memory and its halos::
 The die is 5.76 mm2 (1.99:1), and the cells, spares and taps fill 54.3% of its
 rows at the start of placement. Band 2 of the outer antennas is the fullest
 part, at 86 to 91% after repair, and the placement stage's global route leaves
-about 9,000 tracks over the adjusted capacity there, all with free tracks
-beneath it, which detailed routing absorbs (r18 and r19). Every macro keeps a
+5,600 to 9,000 tracks over the adjusted capacity there, all with free tracks
+beneath it, which detailed routing absorbs (r18 to r22). Every macro keeps a
 10 um halo and at least 15 um to the die edge, and each macro row's top edge
 lies 0.8 um above a multiple of 6.9 um, where the router reaches the SRAM pins
 cleanly.

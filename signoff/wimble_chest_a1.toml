@@ -15,8 +15,8 @@ gds = "$a1/flow/final.gds"
 [frozen]
 start = "$a0/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
-reason = "respin A1 changes only the mcon, met1 to met4 and via1 to via3 masks: it rewires spare cells and A0 registers that A0 already places"
+layers = ["met5", "via4"]
+reason = "respin A1 changes only the mcon, met1 to met4 and via1 to via3 masks: it rewires spare cells and A0 registers that A0 already places, so met5, via4 and every cell stay as A0 left them; each new mcon via carries an li1 pad inside a cell's li1 pin, so li1 is judged on the masks by the project's layout XOR instead"
 
 # The layout reads run-time copies of the SRAM LEFs that give each input pin the
 # gate area it drives in the kit's transistor netlist.
