@@ -16,8 +16,8 @@ Views
 (``a1-views``) from the finished layouts and then reads the views back. With
 the defaults it writes ``build/flow/handoff`` and ``build/a1/flow/handoff``,
 and ``FLOW_DIR`` and ``A1_DIR`` select other layouts (``build/r22`` and
-``build/a1_r22`` for this page). The views of r22 and of A1 on r22 have not
-been made yet.
+``build/a1_r22`` for this page). The views of both were made and read back
+on r22.
 
 .. list-table::
    :header-rows: 1
@@ -285,81 +285,87 @@ pass. A1 is built on the finished A0 in three steps:
    ``XOR: EMPTY``.
 #. ``make views`` makes the views of both layouts, with ``xor.txt`` in A1's.
 
-Note that A1 on r22 was built on r22 before its last ECO change. Because the
-ECO's inputs include A0's layout, ``make a1-finish`` builds A1 again on r22 as
-it now stands.
+The ECO's inputs include A0's finished database, so ``make a1-finish`` builds
+A1 again whenever A0 changes.
 
 Checks
 ------
 
-The flow ran on r22 through the finished GDS, with a second ECO round on the
-first one's result, and A1 on r22 was finished from the respin's ECO. The
-figures below come from the layout tool, on its extraction at the slow and
-fast corners.
+These checks ran on r22 as the committed flow builds it and on A1 built on it
+(``build/a1``, identical to ``build/a1_r22`` to the byte of its DEF).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - r22
+     - r22 (A0)
      - A1 on r22
-   * - unrouted nets, placement and macro errors, open supplies
+   * - unrouted nets, placement and macro errors, open supplies (finish stage)
      - none
      - none
    * - router and antenna violations after the ECO
      - none
-     - none (124 nets rerouted)
-   * - worst setup slack at the slow corner
-     - -0.59 ns (TNS -7.51 ns), from
-       ``gen_antenna[1].u_smooth.gen_channel[5].channel_exponent_register[1]``
-       into ``u_scheduler.gen_channel[*].channel_min_exponent[1]``
-     - -0.27 ns (TNS -0.38 ns), equal to its A0 base
-   * - worst hold slack at the fast corner
-     - +0.09 ns
-     - +0.09 ns, equal to its A0 base
-   * - slew, capacitance and fanout
-     - 2 pins at 0.83 ns of slew
-     - no pin over its limit
-   * - setup slack of A1's new paths at the slow corner
+     - none, 124 nets rerouted, 60 spares used
+   * - layout tool's own worst slack, slow and fast corners
+     - setup -0.077 ns, hold +0.091 ns
+     - setup -0.078 ns, hold +0.091 ns
+   * - ``make check-floorplan`` and its bad-input case
+     - 21 of 21 pass; the bad copy fails as it must
+     - unchanged cells and outline
+   * - ``make check-spares``, ``make check-scan-flush``
+     - 2.50% spares, reach met; 16 chains of 1,130 to 1,131 flops flushed
+     - not run (the chains are A0's)
+   * - equivalence with the RTL (and the negative case)
+     - equal; the wrong copy is found
+     - equal to the patched RTL; the wrong copy is found
+   * - layout XOR against A0 (``make xor``, ``make xor-bad``)
      - n/a
-     - +0.92 ns into ``u_validate.accept``, +0.55 ns into the pilot-failure
-       flop
+     - empty on 36 layers, same 217,187 instances; a moved cell and an added
+       poly shape are found, a met2 wire with a via2 passes
+   * - A1 bench (``scripts/a1_bench.sh``)
+     - n/a
+     - 18 of 18: model tests, case check, 16 bench runs
+   * - views and their read-back (``make views``)
+     - every view passes
+     - every view passes
+   * - IR drop at the workload's power (sign-off's analysis in the views)
+     - 1.25% on ``vccd1``, 1.59% on ``vssd1`` at 234 mW (estimates)
+     - 1.25% and 1.59% at 234 mW (estimates)
 
-Neither of sign-off's restricted runs saw r22 as it now stands.
+The layout tool's timing reports in the views read about 0.1 ns worse at the
+slow corner than sign-off does on the same layout, so the views check asks
+them only for their summaries.
+
+Sign-off's restricted runs before the whole runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``build/signoff/r22``
-     - ``build/signoff/r22b``
+     - r22 (``build/signoff/r22d``, ``r22``)
+     - A1 on r22 (``build/signoff/a1_r22``, ``a1_frozen``)
    * - slack
-     - pass, setup +0.016 ns at ``ss_100C_1v60`` from ``dec_ready`` into
-       ``u_out_queue.pending[1]``, hold +0.078 ns at ``ff_n40C_1v95``
-     - fail, setup -0.176 ns at ``ss_100C_1v60`` from ``dec_ready`` into
-       ``u_out_queue.head[31]``, 1 of 36,876 endpoints
+     - pass, setup +0.017 ns at ``ss_100C_1v60``, hold +0.078 ns at
+       ``ff_n40C_1v95``
+     - pass, setup +0.017 ns, hold +0.078 ns
    * - electrical
-     - fail, ``gen_antenna[2].u_store.u_bank_b.u_macro/dout0[11]`` at
-       30.18 fF against the SRAM's 27.56 fF (estimate)
+     - pass, 19 items
      - pass, 19 items
    * - clocks
-     - pass, port skew 0.19 ns at the slow corner (at most 0.5 ns), clock
-       slew 128 ps at the typical corner (at most 150 ps)
-     - not run
-   * - antenna
-     - pass, no net over its ratio
-     - not run
-
-After the first run the ECO kept 15% in hand on loads, and after the second
-its repair was let spend more area on slack, which gave r22 as described here.
-Not run on r22: the views, the equivalence check, the floorplan, spare and
-scan-flush checks, and the other checks of a whole sign-off run, DRC, LVS and
-IR drop among them. Not run on A1 on r22: the XOR, the equivalence check, the
-respin's bench and its views.
+     - pass on r22a, whose tree r22 keeps: port skew 0.19 ns at the slow
+       corner (at most 0.5 ns), clock slew 128 ps at the typical corner
+     - not run alone
+   * - antenna, structure, routing
+     - antenna pass on r22a
+     - pass
+   * - bench, frozen
+     - n/a
+     - bench 15 of 15; frozen 9 of 9 (met5, via4, cells, placement, pins,
+       outline)
 
 Sign-off
 --------
 
 The whole sign-off runs of A0 and A1 (``make signoff``) are recorded in
-``runs/signoff.csv`` and summarized in the README. This page does not repeat
-their results.
+``runs/signoff.csv``, with excerpts in ``runs/signoff_excerpts.rst``, and
+summarized in the README.
