@@ -303,6 +303,7 @@ picture: $(FLOW_DIR)/finish.odb
 # Every layer but mcon, met1 to met4 and via1 to via3 must be equal, and so must the top
 # cell's instances.
 PYTHON_EXE ?= python3
+A1_DIR ?= build/a1
 A0_GDS ?= $(FLOW_DIR)/final.gds
 A1_GDS ?= $(A1_DIR)/flow/final.gds
 XOR_DIR := build/layout_xor
