@@ -1,16 +1,16 @@
 name,figure,value
 wimble_chest,bench_latency_cycles,9
 wimble_chest,bench_symbol_cycles,364
-wimble_chest,cell_area_um2,1.16092e+06
-wimble_chest,core_area_um2,6.7786e+06
-wimble_chest,die_area_um2,6.83709e+06
+wimble_chest,cell_area_um2,1.11801e+06
+wimble_chest,core_area_um2,5.7047e+06
+wimble_chest,die_area_um2,5.75865e+06
 wimble_chest,excepted_endpoints,1108
 wimble_chest,exceptions,8
-wimble_chest,hold_slack_ns,0.118964
+wimble_chest,hold_slack_ns,0.078392
 wimble_chest,max_delays_ns,49.259
 wimble_chest,period_ns,9.259
-wimble_chest,power_mw,243.845
-wimble_chest,setup_slack_ns,0.068294
-wimble_chest,synth_cells,82270
-wimble_chest,timed_endpoints,75813
-wimble_chest,wire_length_um,5.42034e+06
+wimble_chest,power_mw,233.808
+wimble_chest,setup_slack_ns,0.016922
+wimble_chest,synth_cells,82275
+wimble_chest,timed_endpoints,74969
+wimble_chest,wire_length_um,4.90402e+06
