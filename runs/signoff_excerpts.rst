@@ -9,7 +9,7 @@ A0: ``wimble_chest`` on r22
 ---------------------------
 
 ``signoff run signoff/wimble_chest.toml -D layout=build/r22 -D synthesis=build/synth19 --record -j 12``,
-about 4,600 s of wall time, 76 minutes of it in the DRC deck::
+4,563 s of wall time, about an hour of it in the DRC deck::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
@@ -87,3 +87,56 @@ Other figures of the run: clock latency 3.91 ns at ss (mean arrival), skew
 0.37 ns, port-register skew 0.19 ns, clock slew 128 ps at the typical corner,
 static IR drop 1.59% on the worst rail (28.7 mV), 0 DRC markers, 0 router
 violations. Power and IR rest on the SRAMs' typical views and are estimates.
+
+A1: ``wimble_chest-a1`` on r22
+-------------------------------
+
+``signoff run signoff/wimble_chest_a1.toml -D a0=build/r22 -D a1=build/a1 --record -j 12``,
+about 4,700 s of wall time::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        15 of 15 items passed, 26 s
+   PASS  coverage     3 of 3 items passed, 36 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 161 s
+   PASS  structure    6 of 6 items passed, 229 s
+   PASS  macros       11 of 11 items passed, 356 s
+   PASS  antenna      1 of 1 items passed, 394 s
+   PASS  mutants      2 of 2 items passed, 422 s
+   PASS  parasitics   3 of 3 items passed, 457 s
+   PASS  electrical   19 of 19 items passed, 460 s
+   PASS  crossings    3 of 3 items passed, 490 s
+   PASS  slack        45 of 45 items passed, 490 s
+   PASS  corners      12 of 12 items passed, 520 s
+   PASS  placement    4 of 4 items passed, 682 s
+   PASS  exceptions   3 of 3 items passed, 797 s
+   PASS  clocks       10 of 10 items passed, 801 s
+   PASS  constrained  19 of 19 items passed, 801 s
+   PASS  sdc          20 of 20 items passed, 805 s
+   PASS  gatesim      24 of 24 items passed, 823 s
+   PASS  frozen       9 of 9 items passed, 1094 s
+   PASS  power        3 of 3 items passed, 1310 s
+   PASS  ir           2 of 2 items passed, 1519 s
+   PASS  routing      5 of 5 items passed, 1699 s
+   PASS  rtl          7 of 7 items passed, 2035 s
+   ERROR equiv        5 of 6 items passed, 2520 s
+   PASS  lvs          11 of 11 items passed, 2549 s
+   PASS  drc          3 of 3 items passed, 4726 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+           error registers: 46 of 17287 registers' next states are undecided: gen_lane[0].u_lane.u_check.product_ii[10], gen_lane[0].u_lane.u_check.product_ii[11], gen_lane[0].u_lane.u_check.product_ii[12], gen_lane[0].u_la
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=81911 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.118e+06 wire_length_um=4.9089e+06 power_mw=233.85 period_ns=9.259 setup_slack_ns=0.016611 hold_slack_ns=0.078389 timed_endpoints=74995 exceptions=8 excepted_endpoints=1110 max_delays_ns=49.259
+   SIGNOFF FAIL wimble_chest-a1 (not signed off): 29 passed; failed: equiv; not applicable: rebuilt, levels, faults, record
+
+The only failure is the equivalence of the routed A1 netlist with A1's own
+synthesis: 46 registers of lane 0's multipliers stayed undecided, which fails
+the check. Synthesis of the patched RTL restructured those multipliers, while
+the ECO left A0's cells there. The project's own proof of the routed A1
+netlist against the patched RTL (``make a1-equiv``) is EQUIVALENT (exit 0).
+A1 is therefore not signed off, and the item is listed in signoff/pending.
+Setup +0.017 ns at ss and hold +0.078 ns at ff are A0's within a picosecond.

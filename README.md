@@ -7,54 +7,82 @@ antennas with the previous symbol's channel estimates, and hands six 5-bit soft
 values per subcarrier to the decoder a fixed 9 cycles later. The hard decisions
 are remodulated into a raw estimate per antenna, which is validated against the
 previous symbol and smoothed into the estimate memory. It is one flat sky130hd
-block at 108 MHz with 13 SRAM macros and about 82,000 cells.
+block at 108 MHz with 13 SRAM macros and 82,288 cells from synthesis. A0 is the
+base revision, and A1 is its metal-only respin, which adds a power floor to the
+accept bit and a sticky pilot-failure bit to the status word.
 
-![Layout of r10](doc/layout.png)
+![Layout of r22](doc/layout.png)
 
-**Status: not signed off.** The design reaches GDS from a clean checkout, and
-sign-off's timing, electrical, clock, structure and routing checks pass on the
-layout that the committed flow builds (r10). Eleven nets over their antenna
-ratio and the utilization against the planned 55% stay open in
-`signoff/pending`. The last whole sign-off run was made on r09, where DRC and
-LVS were clean; its figures are recorded in `runs/signoff.csv`.
+**Status: A0 is signed off; A1 status below.** The whole sign-off run of A0
+on r22 ends in SIGNOFF PASS with nothing listed as open, at the outline of the
+requirements (5.76 mm2 against at most 5.77 mm2). A1 is not signed off: its whole run passes 29 checks, DRC and LVS
+among them, and fails sign-off's equivalence of the routed netlist with A1's
+own synthesis, where 46 multiplier registers of lane 0 stay undecided. The
+project's own proof of the routed A1 netlist against the patched RTL passes,
+the layout XOR against A0 is empty, and the item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Clock | 108 MHz (9.259 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.061 ns at ss | r10, sign-off |
-| Hold | met at ff, 0.05 ns uncertainty | +0.114 ns at ff | r10, sign-off |
-| Scan shift mode | 25 MHz | setup and hold met | r10, sign-off |
-| Latency | at most 10 cycles | 9 cycles | bench, workload |
-| Throughput | 364 beats per 864-cycle symbol period | 364 cycles per period | bench, workload |
-| Size | about 84,000 cells | 82,288 synthesized | r10 |
-| Port-register skew | within 2% of the period or 300 ps of the mean arrival | 185 ps | r10, sign-off |
-| Static IR drop | 3% per rail | 1.28% (estimate: SRAM power from the specification's figures) | r09, sign-off |
-| Routing layers | met1 to met4, met5 for supply only | met1 to met4, no router violation | r10, sign-off |
-| Antennas | none | 11 nets over their met4 side-area ratio | r10, sign-off |
-| DRC, LVS | clean | clean | r09, sign-off |
-| Power | none | 244 mW on the workload (estimate) | r09, sign-off |
-| Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 2.35%, reach met; 18-flop respin group | r10, spare coverage script |
-| Utilization | 55% at the start of placement | 34.2% (bands sized to each antenna's logic) | r10 |
-| Outline | about 2:1, west to east | 3637.68 x 1879.52 um (6.84 mm2, 1.94:1) | r10 |
+The figures come from r22, the layout that `make flow` builds from the
+committed files at the outline of the requirements, from A1 built on it by
+`make a1-finish`, and from the sign-off runs named in the last column, at
+commit 1bed805, whose flow and sign-off files the release tag v1.0 keeps unchanged. Every whole sign-off run is recorded in `runs/signoff.csv`.
+Figures at the slow corner that touch the SRAMs, and the power and IR figures,
+are estimates, because the macros have typical timing and power views only.
 
-Figures at the slow corner that touch the SRAMs are estimates, because the
-macros have typical timing and power views only.
+| Target | Specification | A0 (r22) | A1 on r22 | Run |
+|---|---|---|---|---|
+| Clock | 108 MHz (9.259 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.017 ns at ss | setup +0.017 ns at ss | whole sign-off runs |
+| Hold | met at ff, 0.05 ns uncertainty | +0.078 ns at ff | +0.078 ns at ff | whole sign-off runs |
+| Scan shift mode | 25 MHz | setup +17.26 ns at ss, hold +0.078 ns at ff | setup +17.26 ns at ss, hold +0.078 ns at ff | whole sign-off runs |
+| Latency | at most 10 cycles | 9 cycles | 9 cycles | bench, workload |
+| Throughput | 364 beats per 864-cycle symbol period | 364 cycles per period | 364 cycles per period | bench, workload |
+| Die area | at most 5,770,000 um2, about 2:1 | 5,758,648 um2, 3387.44 x 1700.00 um (1.99:1) | the same cells and outline | r22, sign-off goals |
+| Utilization | 55% at the start of placement | 54.3% (own check: 55% +- 3 points) | unchanged | r22, `make check-floorplan` |
+| Size | about 84,000 cells | 82,288 synthesized | 81,924 synthesized | r22, A1 synthesis |
+| Port-register skew | within 2% of the period or 300 ps of the mean arrival | 0.19 ns; clock latency 3.91 ns, skew 0.37 ns at ss | 0.19 ns; clock latency 3.91 ns, skew 0.37 ns at ss | whole sign-off runs |
+| Static IR drop | 3% per rail | 1.59% on the worst rail (estimate) | 1.59% on the worst rail (estimate) | whole sign-off runs |
+| Power | none | 234 mW on the workload (estimate) | 234 mW on the workload (estimate) | whole sign-off runs |
+| Routing layers | met1 to met4, met5 for supply only | met1 to met4, no router violation | met1 to met4, no router violation | whole sign-off runs |
+| Antennas | none | none | none | whole sign-off runs |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 29 checks pass, equivalence undecided | whole sign-off runs |
+| DRC, LVS | clean | clean | clean | whole sign-off runs |
+| Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 2.50%, reach met; three respin groups | 60 spares used | r22, `make check-spares`; A1 ECO |
+| Equivalence | routed netlist equal to the RTL | equal (own proof and sign-off) | equal to the patched RTL (own proof); sign-off against A1's synthesis undecided on 46 registers | `make equiv`, `make a1-equiv`, whole sign-off runs |
+| Metal-only respin | A1 changes only mcon, met1 to met4 and via1 to via3 | | XOR empty on the 36 other layers, same 217,187 instances | `make xor` |
+| A1 bench | the verification plan's A1 cases, every A0 stimulus on the A1 model | | 16 of 16 runs pass (12 in sign-off's bench) | `scripts/a1_bench.sh` |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It carries A0 signed off at the
+outline of the requirements, with the figures above, and A1 built, proved
+equal to its RTL by the project's own check and XOR-clean against A0, but not
+signed off, because sign-off's equivalence check left 46 registers undecided
+(`signoff/pending`). `signoff run --release` was not run at either level: a
+release run compares its figures with the recorded ones, and the two recorded
+whole runs took 76 and 79 minutes, which left no time for two more. The
+release bars are therefore not applied, and release 1.0 is not a signed-off
+release of the pair.
 
 ## Building
 
 The project needs the installed sky130 PDK, the open tools (Yosys, OpenROAD,
-KLayout, Verilator) and the team's synthesis, layout, simulation and
-equivalence tools, which `tools/` names and describes. The sign-off command
-`signoff` must be installed too; it is the project's sign-off.
+KLayout, Verilator, Magic, Netgen) and the team's synthesis, layout,
+simulation and equivalence tools, which `tools/` names and describes. The
+sign-off command `signoff` must be installed too; it is the project's
+sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | every check of a landing: model tests, bench, reset check, function sign-off with mutants and coverage, the flow at full size, flow gate, floorplan check, early sign-off, spare coverage, scan flush, equivalence |
+| `make ci` | every check of a landing: model tests, bench, A1 bench, reset check, function sign-off with mutants and coverage, the flow at full size, A1's ECO and equivalence, the layout XOR, flow gate, floorplan check, early sign-off, sign-off's slack and electrical groups, spare coverage, scan flush, equivalence |
 | `make bench` | the testbench, twelve runs |
-| `make flow` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS under `build/flow` |
-| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
-| `make signoff` | the whole sign-off run on the finished layout |
+| `make flow` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, two ECO rounds and GDS under `build/flow` |
+| `make a1-finish` | respin A1: the patched tree, its synthesis, the metal-only ECO on A0's routed database, and its GDS under `build/a1` |
+| `make xor` | the layout XOR of A1 against A0 on every layer but mcon, met1 to met4 and via1 to via3 |
+| `make views` | the hand-off views of A0 and A1: GDS, LEF, Liberty and SPEF per corner, netlist, SDC, timing reports, IR report, and A1's XOR |
+| `make signoff` | the own checks and the whole sign-off run of A0, then those of A1, each run recorded in `runs/signoff.csv` |
+| `make release` | both sign-off runs with the release bars, after `make signoff` |
 
 The test command of this repository is `make ci`.
 
@@ -62,16 +90,14 @@ The test command of this repository is `make ci`.
 
 | Folder | Holds |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and its tests |
-| `tb/`, `tests/` | testbench, stimulus generator and generated cases, own checks |
+| `tb/`, `tests/` | testbench, stimulus generator and generated cases (A1's in `tests/cases/a1`) |
+| `eco/` | respin A1: the RTL, model and case changes as patches, and its design file |
 | `constraints/` | SDC by mode |
-| `flow/` | layout stages |
+| `flow/` | layout stages and A1's ECO |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, the locked limits, open items |
-| `runs/` | table of runs and their records |
-| `scripts/` | own checks and continuous integration |
-
-Figures in this file come from the runs named in the table; `runs/` holds their
-records, and r10 is the layout of the commit that carries this README.
+| `signoff/` | sign-off configurations of A0 and A1, the locked limits, open items |
+| `runs/` | table of runs, their records, sign-off excerpts and figures |
+| `scripts/` | own checks, the layout XOR and continuous integration |
