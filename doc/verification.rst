@@ -230,3 +230,7 @@ Not covered
   index differs from a pilot's in one bit near a status word, test the floor
   only at exponent 4 on BPSK, and never run at two lanes, under decoder stalls
   near a status word, at gate level or through the scan chains.
+* Sign-off's equivalence check of the routed A1 netlist against A1's own
+  synthesis left 46 registers of lane 0's multipliers undecided, which fails
+  it. The project's own proof of the same netlist against the patched RTL
+  (``make a1-equiv``) passes. The item is listed in signoff/pending.
