@@ -194,7 +194,7 @@ signoff-a0: $(FLOW_DIR)/finish.odb
 	$(SIGNOFF) --record $(SIGNOFF_FLAGS)
 
 signoff-a1: $(FLOW_DIR)/finish.odb
-	$(MAKE) a1-synth a1-finish a1-equiv a1-equiv-bad xor xor-bad
+	$(MAKE) a1-synth a1-finish a1-synth-eco a1-equiv a1-equiv-bad xor xor-bad
 	bash scripts/a1_bench.sh
 	$(SIGNOFF_A1) --record $(SIGNOFF_FLAGS)
 

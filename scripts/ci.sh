@@ -52,7 +52,7 @@ layout_steps() {
   step flow "" make finish || return 0
   step flow_gate "" python3 scripts/flow_gate.py build/flow
   step signoff_slack "" make signoff-slack &
-  step respin_a1 "" make a1-finish a1-equiv xor &
+  step respin_a1 "" make a1-finish a1-synth-eco a1-equiv xor &
   step signoff_early "" make signoff-early
   step floorplan "" make check-floorplan
   step floorplan_bad "" make check-floorplan-bad

@@ -7,8 +7,12 @@ patience = 3
 a0 = "build/flow"
 a1 = "build/a1"
 
+# A1's cells are A0's, so its synthesized netlist is A0's with the ECO's rewired pins and
+# spares carried over (scripts/a1_synth.py); the patched RTL's own synthesis restructures
+# arithmetic that the layout keeps as A0 built it. The rtl check proves the routed netlist
+# against the patched RTL.
 [files]
-synth = "$a1/synth/wimble_chest.v"
+synth = "$a1/synth_eco/wimble_chest.v"
 def = "$a1/flow/final.def"
 gds = "$a1/flow/final.gds"
 
