@@ -201,7 +201,7 @@ signoff-a1: $(FLOW_DIR)/finish.odb
 # The release bars leave no item open, so every listed miss fails here. A release compares its
 # figures with those that make signoff recorded, so it runs after it. Both runs are made
 # whatever the first one says.
-release: $(FLOW_DIR)/finish.odb a1-finish
+release: $(FLOW_DIR)/finish.odb a1-finish a1-synth-eco
 	@status=0; \
 	$(SIGNOFF) --release --out build/signoff/release_a0 || status=1; \
 	$(SIGNOFF_A1) --release --out build/signoff/release_a1 || status=1; \

@@ -277,10 +277,16 @@ mcon, met1 to met4 and via1 to via3 (with their pin and label purposes) must
 XOR empty, and the top cell's instances must be the same apart from the
 router's via cells. ``make xor-bad`` proves the check on copies of A0, where a
 moved cell and an added poly shape must fail and a met2 wire with a via2 must
-pass. A1 is built on the finished A0 in three steps:
+pass. A1 is built on the finished A0 in four steps:
 
 #. ``make a1-finish`` patches a copy of the tree, synthesizes it, applies the
    metal-only ECO to A0's layout and finishes A1.
+#. ``make a1-synth-eco`` writes A1's synthesized netlist for sign-off: A0's
+   synthesized netlist with the three registers that the ECO rewired and the
+   60 spares that it wired, carried over from the two routed netlists. A1's
+   cells are A0's, so sign-off compares its routed netlist with this one; the
+   synthesis of the patched RTL in the first step arranges the multipliers
+   otherwise and serves the project's own proof against the patched RTL.
 #. ``make xor`` writes the XOR report, whose last line must read
    ``XOR: EMPTY``.
 #. ``make views`` makes the views of both layouts, with ``xor.txt`` in A1's.

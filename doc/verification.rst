@@ -229,8 +229,12 @@ Not covered
 * The A1 runs do not fail pilots 5 and 32 apart, fail no subcarrier whose
   index differs from a pilot's in one bit near a status word, test the floor
   only at exponent 4 on BPSK, and never run at two lanes, under decoder stalls
-  near a status word, at gate level or through the scan chains.
-* Sign-off's equivalence check of the routed A1 netlist against A1's own
-  synthesis left 46 registers of lane 0's multipliers undecided, which fails
-  it. The project's own proof of the same netlist against the patched RTL
-  (``make a1-equiv``) passes. The item is listed in signoff/pending.
+  near a status word or through the scan chains. At gate level they run only
+  in sign-off's gatesim check, which runs the twelve runs of sign-off's A1
+  bench on A1's synthesized and routed netlists.
+* A1's synthesized netlist for sign-off is A0's with the ECO carried over
+  (``make a1-synth-eco``), not a synthesis of the patched RTL: against the
+  latter, whose multipliers come out in another structure, sign-off's
+  equivalence check left 46 registers of lane 0 undecided. The patched RTL is
+  reached by sign-off's rtl check of the routed netlist and by the project's
+  own proof (``make a1-equiv``).
