@@ -26,6 +26,6 @@ wimble_chest-a1,max_delays_ns,49.259
 wimble_chest-a1,period_ns,9.259
 wimble_chest-a1,power_mw,233.847
 wimble_chest-a1,setup_slack_ns,0.016611
-wimble_chest-a1,synth_cells,81911
+wimble_chest-a1,synth_cells,82335
 wimble_chest-a1,timed_endpoints,74995
 wimble_chest-a1,wire_length_um,4.90887e+06

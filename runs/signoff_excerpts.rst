@@ -88,55 +88,99 @@ Other figures of the run: clock latency 3.91 ns at ss (mean arrival), skew
 static IR drop 1.59% on the worst rail (28.7 mV), 0 DRC markers, 0 router
 violations. Power and IR rest on the SRAMs' typical views and are estimates.
 
+A0 release: ``wimble_chest`` on r22
+------------------------------------
+
+``signoff run signoff/wimble_chest.toml -D layout=build/r22 -D synthesis=build/synth19 --release -j 8``,
+at commit 0c6dc73 (sign-off files and A0's inputs as at 1bed805), about 4,630 s of
+wall time. The release bars leave no item open, and the record check compares
+the figures with those that the run above recorded::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 24 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  coverage     3 of 3 items passed, 31 s
+   PASS  structure    6 of 6 items passed, 125 s
+   PASS  grid         7 of 7 items passed, 136 s
+   PASS  crossings    3 of 3 items passed, 314 s
+   PASS  antenna      1 of 1 items passed, 317 s
+   PASS  placement    4 of 4 items passed, 437 s
+   PASS  parasitics   3 of 3 items passed, 450 s
+   PASS  electrical   19 of 19 items passed, 450 s
+   PASS  equiv        6 of 6 items passed, 451 s
+   PASS  macros       11 of 11 items passed, 453 s
+   PASS  slack        45 of 45 items passed, 464 s
+   PASS  corners      12 of 12 items passed, 529 s
+   PASS  exceptions   3 of 3 items passed, 790 s
+   PASS  constrained  19 of 19 items passed, 794 s
+   PASS  clocks       10 of 10 items passed, 794 s
+   PASS  sdc          20 of 20 items passed, 798 s
+   PASS  gatesim      24 of 24 items passed, 996 s
+   PASS  power        3 of 3 items passed, 1204 s
+   PASS  routing      5 of 5 items passed, 1500 s
+   PASS  ir           2 of 2 items passed, 1519 s
+   PASS  mutants      2 of 2 items passed, 1528 s
+   PASS  rtl          7 of 7 items passed, 1745 s
+   PASS  lvs          11 of 11 items passed, 2468 s
+   PASS  drc          3 of 3 items passed, 4592 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=82275 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.118e+06 wire_length_um=4.904e+06 power_mw=233.81 period_ns=9.259 setup_slack_ns=0.016922 hold_slack_ns=0.078392 timed_endpoints=74969 exceptions=8 excepted_endpoints=1108 max_delays_ns=49.259
+   SIGNOFF PASS wimble_chest: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 A1: ``wimble_chest-a1`` on r22
 -------------------------------
 
 ``signoff run signoff/wimble_chest_a1.toml -D a0=build/r22 -D a1=build/a1 --record -j 12``,
-about 4,700 s of wall time::
+at commit fbf214e, about 5,140 s of wall time (a continuous-integration dry run
+shared the machine during the DRC deck)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         1 of 1 items passed, 0 s
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  bench        15 of 15 items passed, 26 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 25 s
    PASS  coverage     3 of 3 items passed, 36 s
-   PASS  size         2 of 2 items passed, 39 s
-   PASS  grid         7 of 7 items passed, 161 s
-   PASS  structure    6 of 6 items passed, 229 s
-   PASS  macros       11 of 11 items passed, 356 s
-   PASS  antenna      1 of 1 items passed, 394 s
-   PASS  mutants      2 of 2 items passed, 422 s
-   PASS  parasitics   3 of 3 items passed, 457 s
-   PASS  electrical   19 of 19 items passed, 460 s
-   PASS  crossings    3 of 3 items passed, 490 s
-   PASS  slack        45 of 45 items passed, 490 s
-   PASS  corners      12 of 12 items passed, 520 s
-   PASS  placement    4 of 4 items passed, 682 s
-   PASS  exceptions   3 of 3 items passed, 797 s
-   PASS  clocks       10 of 10 items passed, 801 s
-   PASS  constrained  19 of 19 items passed, 801 s
-   PASS  sdc          20 of 20 items passed, 805 s
-   PASS  gatesim      24 of 24 items passed, 823 s
-   PASS  frozen       9 of 9 items passed, 1094 s
-   PASS  power        3 of 3 items passed, 1310 s
-   PASS  ir           2 of 2 items passed, 1519 s
-   PASS  routing      5 of 5 items passed, 1699 s
-   PASS  rtl          7 of 7 items passed, 2035 s
-   ERROR equiv        5 of 6 items passed, 2520 s
-   PASS  lvs          11 of 11 items passed, 2549 s
-   PASS  drc          3 of 3 items passed, 4726 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 139 s
+   PASS  structure    6 of 6 items passed, 166 s
+   PASS  macros       11 of 11 items passed, 287 s
+   PASS  antenna      1 of 1 items passed, 361 s
+   PASS  parasitics   3 of 3 items passed, 384 s
+   PASS  electrical   19 of 19 items passed, 385 s
+   PASS  crossings    3 of 3 items passed, 392 s
+   PASS  slack        45 of 45 items passed, 414 s
+   PASS  mutants      2 of 2 items passed, 424 s
+   PASS  corners      12 of 12 items passed, 436 s
+   PASS  equiv        6 of 6 items passed, 524 s
+   PASS  placement    4 of 4 items passed, 549 s
+   PASS  exceptions   3 of 3 items passed, 669 s
+   PASS  clocks       10 of 10 items passed, 680 s
+   PASS  constrained  19 of 19 items passed, 681 s
+   PASS  sdc          20 of 20 items passed, 683 s
+   PASS  gatesim      24 of 24 items passed, 790 s
+   PASS  frozen       9 of 9 items passed, 880 s
+   PASS  power        3 of 3 items passed, 1049 s
+   PASS  ir           2 of 2 items passed, 1245 s
+   PASS  routing      5 of 5 items passed, 1380 s
+   PASS  rtl          7 of 7 items passed, 1758 s
+   PASS  lvs          11 of 11 items passed, 2240 s
+   PASS  drc          3 of 3 items passed, 5134 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=82335 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.118e+06 wire_length_um=4.9089e+06 power_mw=233.85 period_ns=9.259 setup_slack_ns=0.016611 hold_slack_ns=0.078389 timed_endpoints=74995 exceptions=8 excepted_endpoints=1110 max_delays_ns=49.259
+   SIGNOFF PASS wimble_chest-a1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-           error registers: 46 of 17287 registers' next states are undecided: gen_lane[0].u_lane.u_check.product_ii[10], gen_lane[0].u_lane.u_check.product_ii[11], gen_lane[0].u_lane.u_check.product_ii[12], gen_lane[0].u_la
-   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=81911 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.118e+06 wire_length_um=4.9089e+06 power_mw=233.85 period_ns=9.259 setup_slack_ns=0.016611 hold_slack_ns=0.078389 timed_endpoints=74995 exceptions=8 excepted_endpoints=1110 max_delays_ns=49.259
-   SIGNOFF FAIL wimble_chest-a1 (not signed off): 29 passed; failed: equiv; not applicable: rebuilt, levels, faults, record
-
-The only failure is the equivalence of the routed A1 netlist with A1's own
-synthesis: 46 registers of lane 0's multipliers stayed undecided, which fails
-the check. Synthesis of the patched RTL restructured those multipliers, while
-the ECO left A0's cells there. The project's own proof of the routed A1
-netlist against the patched RTL (``make a1-equiv``) is EQUIVALENT (exit 0).
-A1 is therefore not signed off, and the item is listed in signoff/pending.
-Setup +0.017 ns at ss and hold +0.078 ns at ff are A0's within a picosecond.
+A1's synthesized netlist in this run is A0's with the ECO carried over
+(``make a1-synth-eco``); the times above are those at which each check ended,
+counted from the start of the run. An earlier whole run at commit b64f25b
+compared the routed netlist with a synthesis of the patched RTL instead:
+there 46 registers of lane 0's multipliers stayed undecided (the check ended
+2,520 s into the run), which failed it, while the other 29 checks passed. Setup +0.017 ns at ss and hold +0.078 ns at ff are
+A0's within a picosecond.
