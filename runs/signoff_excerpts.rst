@@ -137,7 +137,7 @@ A1: ``wimble_chest-a1`` on r22
 -------------------------------
 
 ``signoff run signoff/wimble_chest_a1.toml -D a0=build/r22 -D a1=build/a1 --record -j 12``,
-at commit fbf214e, about 5,140 s of wall time (a continuous-integration dry run
+at commit 120fb26, about 5,140 s of wall time (a continuous-integration dry run
 shared the machine during the DRC deck)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -184,3 +184,48 @@ compared the routed netlist with a synthesis of the patched RTL instead:
 there 46 registers of lane 0's multipliers stayed undecided (the check ended
 2,520 s into the run), which failed it, while the other 29 checks passed. Setup +0.017 ns at ss and hold +0.078 ns at ff are
 A0's within a picosecond.
+
+A1 release: ``wimble_chest-a1`` on r22
+---------------------------------------
+
+``signoff run signoff/wimble_chest_a1.toml -D a0=build/r22 -D a1=build/a1 --release -j 12``,
+at commit be56f0e, about 4,920 s of wall time. The release bars leave no item
+open, and the record check compares the figures with those that the run above
+recorded::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 31 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  coverage     3 of 3 items passed, 48 s
+   PASS  grid         7 of 7 items passed, 164 s
+   PASS  structure    6 of 6 items passed, 206 s
+   PASS  macros       11 of 11 items passed, 380 s
+   PASS  antenna      1 of 1 items passed, 452 s
+   PASS  crossings    3 of 3 items passed, 479 s
+   PASS  parasitics   3 of 3 items passed, 500 s
+   PASS  electrical   19 of 19 items passed, 503 s
+   PASS  slack        45 of 45 items passed, 524 s
+   PASS  mutants      2 of 2 items passed, 527 s
+   PASS  corners      12 of 12 items passed, 552 s
+   PASS  equiv        6 of 6 items passed, 631 s
+   PASS  placement    4 of 4 items passed, 642 s
+   PASS  exceptions   3 of 3 items passed, 767 s
+   PASS  clocks       10 of 10 items passed, 769 s
+   PASS  constrained  19 of 19 items passed, 769 s
+   PASS  sdc          20 of 20 items passed, 772 s
+   PASS  gatesim      24 of 24 items passed, 869 s
+   PASS  frozen       9 of 9 items passed, 1018 s
+   PASS  power        3 of 3 items passed, 1195 s
+   PASS  ir           2 of 2 items passed, 1378 s
+   PASS  routing      5 of 5 items passed, 1519 s
+   PASS  rtl          7 of 7 items passed, 1829 s
+   PASS  lvs          11 of 11 items passed, 2323 s
+   PASS  drc          3 of 3 items passed, 4861 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=82335 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.118e+06 wire_length_um=4.9089e+06 power_mw=233.85 period_ns=9.259 setup_slack_ns=0.016611 hold_slack_ns=0.078389 timed_endpoints=74995 exceptions=8 excepted_endpoints=1110 max_delays_ns=49.259
+   SIGNOFF PASS wimble_chest-a1: 31 passed; not applicable: rebuilt, levels, faults
