@@ -38,6 +38,12 @@ $(A1_TREE)/design.json: $(A1_SUMS)/tree.sum
 	touch $@
 $(A1_TREE_READ): $(A1_TREE)/design.json ;
 
+# The A1 bench runs read their cases from a copy of tests/cases/a1 in which each stimulus
+# pointer is replaced by the A0 stimulus that it names.
+.PHONY: a1-cases
+a1-cases:
+	bash scripts/a1_cases.sh $(A1_DIR)/cases
+
 # run-time SRAM views, the same as A0's
 $(A1_FLOW)/views/%: $(FLOW_DIR)/views/%
 	@mkdir -p $(@D)

@@ -38,22 +38,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/a1/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=a1/power_floor",
-      "+test=a1/pilot_flag",
-      "+test=a1/pilot_late",
-      "+test=a1/pilot_set_wins",
-      "+test=a1/workload",
-      "+test=a1/training",
-      "+test=a1/stalls",
-      "+test=a1/protocol",
-      "+test=a1/config",
-      "+test=a1/reset",
-      "+test=a1/back_to_back",
-      "+test=a1/random +seed=1"
+      "+test=../../build/a1/cases/power_floor",
+      "+test=../../build/a1/cases/pilot_flag",
+      "+test=../../build/a1/cases/pilot_late",
+      "+test=../../build/a1/cases/pilot_set_wins",
+      "+test=../../build/a1/cases/workload",
+      "+test=../../build/a1/cases/training",
+      "+test=../../build/a1/cases/stalls",
+      "+test=../../build/a1/cases/protocol",
+      "+test=../../build/a1/cases/config",
+      "+test=../../build/a1/cases/reset",
+      "+test=../../build/a1/cases/back_to_back",
+      "+test=../../build/a1/cases/random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

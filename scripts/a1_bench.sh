@@ -47,9 +47,12 @@ fi
 rm -rf "$fresh"
 (cd "$tree" && python3 tests/gen_cases.py --respin A1) > "$work/cases.log" 2>&1 \
   || give_up "the A1 cases could not be generated: $(tail -n 1 "$work/cases.log")"
+committed=$work/committed
+bash scripts/a1_cases.sh "$committed" > "$work/committed.log" 2>&1 \
+  || give_up "tests/cases/a1 could not be read: $(tail -n 1 "$work/committed.log")"
 stale=()
 for file in "$fresh"/*.hex; do
-  cmp -s "$file" "tests/cases/a1/${file##*/}" || stale+=("${file##*/}")
+  cmp -s "$file" "$committed/${file##*/}" || stale+=("${file##*/}")
 done
 if [ ${#stale[@]} -eq 0 ]; then
   result PASS cases "tests/cases/a1 matches the patched model"
