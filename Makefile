@@ -184,24 +184,28 @@ signoff-slack: $(FLOW_DIR)/finish.odb
 # SIGNOFF_FLAGS adds options to both runs, such as -j 12.
 SIGNOFF_A1 = signoff run signoff/wimble_chest_a1.toml -D a0=$(FLOW_DIR) -D a1=$(A1_DIR)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-a0 signoff-a1 release
-signoff:
+.PHONY: signoff-a0 signoff-a1 release check-packages
+# Packages and commands that the long targets need are named before any run starts.
+check-packages:
+	@bash scripts/check_packages.sh $(PYTHON_EXE) signoff verilator patch $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
+
+signoff: check-packages
 	$(MAKE) signoff-a0
 	$(MAKE) signoff-a1
 
-signoff-a0: $(FLOW_DIR)/finish.odb
+signoff-a0: check-packages $(FLOW_DIR)/finish.odb
 	$(MAKE) check-floorplan check-floorplan-bad check-spares check-scan-flush equiv equiv-bad
 	$(SIGNOFF) --record $(SIGNOFF_FLAGS)
 
-signoff-a1: $(FLOW_DIR)/finish.odb
-	$(MAKE) a1-synth a1-finish a1-synth-eco a1-equiv a1-equiv-bad xor xor-bad
+signoff-a1: check-packages $(FLOW_DIR)/finish.odb
+	$(MAKE) a1-cases a1-synth a1-finish a1-synth-eco a1-equiv a1-equiv-bad xor xor-bad
 	bash scripts/a1_bench.sh
 	$(SIGNOFF_A1) --record $(SIGNOFF_FLAGS)
 
 # The release bars leave no item open, so every listed miss fails here. A release compares its
 # figures with those that make signoff recorded, so it runs after it. Both runs are made
 # whatever the first one says.
-release: $(FLOW_DIR)/finish.odb a1-finish a1-synth-eco
+release: check-packages $(FLOW_DIR)/finish.odb a1-cases a1-finish a1-synth-eco
 	@status=0; \
 	$(SIGNOFF) --release --out build/signoff/release_a0 || status=1; \
 	$(SIGNOFF_A1) --release --out build/signoff/release_a1 || status=1; \
@@ -226,7 +230,8 @@ $(HANDOFF)/wimble_chest.lef: $(SUMS)/views.sum
 $(HANDOFF)/wimble_chest_%.lib: $(SUMS)/views.sum
 	VIEWS_CORNER=$* $(call layout,flow/views.tcl,$(FLOW_DIR)/views_$*.log)
 
-views: views-a0 a1-views
+views: check-packages
+	$(MAKE) views-a0 a1-views
 
 views-a0: $(HANDOFF)/wimble_chest.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/wimble_chest_$(corner).lib) $(HANDOFF)/ir.txt flow/views_check.tcl
 	@status=0; VIEWS_DIR=$(HANDOFF) $(call layout,flow/views_check.tcl,$(FLOW_DIR)/views_check.log) || status=$$?; \
