@@ -19,7 +19,8 @@ set klayout_tech $flow_home/platforms/sky130hd/sky130hd.lyt
 set site unithd
 
 # The SRAM views are run-time copies made by the Makefile: their Liberty lacks the 0.04 ns
-# pin slew limit that no cell meets, and their LEF gains antenna gate areas on every input.
+# pin slew limit that no cell meets, and their LEF gains the antenna gate area of every input
+# and the diffusion area of every output.
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set view_dir $build_dir/views
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/wimble_chest.v"}]

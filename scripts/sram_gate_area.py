@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Gate area behind each SRAM input pin, traced in the kit's transistor netlist."""
+"""Gate area behind each SRAM input pin and diffusion behind each output pin, traced in the kit's
+transistor netlist."""
 
 import argparse
 import os
@@ -14,6 +15,10 @@ SUFFIXES = {"t": 1e12, "g": 1e9, "meg": 1e6, "k": 1e3, "m": 1e-3, "u": 1e-6, "n"
             "p": 1e-12, "f": 1e-15}
 FET = re.compile(r"^sky130_fd_pr__\w*[np]fet\w*$")
 DIODE = re.compile(r"^sky130_fd_pr__diode\w*$")
+# The kit's SRAM netlists give no AD or AS on any device, so a drain or source takes W times
+# the kit's diffusion length of 0.29 um, which its schematic symbols use for a single finger.
+# Magic's extraction of the sense amplifier that drives dout gives exactly that figure.
+DIFFUSION_LENGTH_UM = 0.29
 
 
 class TraceError(Exception):
@@ -84,12 +89,14 @@ class Reach:
         self.gates = 0
         self.diffusion = []
         self.cells = Counter()
+        self.diffusion_cells = Counter()
 
     def add(self, other):
         self.gate_area += other.gate_area
         self.gates += other.gates
         self.diffusion += other.diffusion
         self.cells.update(other.cells)
+        self.diffusion_cells.update(other.diffusion_cells)
 
 
 class Tracer:
@@ -118,15 +125,21 @@ class Tracer:
                 reach.gate_area += area * multiplier
                 reach.gates += int(multiplier)
                 reach.cells[cell] += int(multiplier)
-            for terminal, node, key in (("drain", drain, "ad"), ("source", source, "as"),
-                                        ("bulk", bulk, None)):
+            for terminal, node, key in (("drain", drain, "ad"), ("source", source, "as")):
                 if node == net:
-                    area = number(params[key]) * self.scale_um ** 2 if key in params else None
-                    reach.diffusion.append((where, terminal, area))
+                    if key in params:
+                        area = number(params[key]) * self.scale_um ** 2
+                    else:
+                        area = self.length_um(params, "w", where) * DIFFUSION_LENGTH_UM
+                    reach.diffusion.append((where, terminal, area * multiplier))
+                    reach.diffusion_cells[cell] += int(multiplier)
+            if bulk == net:
+                reach.diffusion.append((where, "bulk", None))
         elif DIODE.match(model) or name.startswith("d"):
             if net in pins:
                 area = number(params["area"]) * self.scale_um ** 2 if "area" in params else None
                 reach.diffusion.append((where, "diode", area))
+                reach.diffusion_cells[cell] += 1
         else:
             raise TraceError("%s: no subcircuit and no known device" % where)
 
@@ -155,20 +168,22 @@ class Tracer:
 
 # LEF
 
-def lef_inputs(path, macro):
+def lef_pins(path, macro):
     with open(path) as handle:
         text = handle.read()
     body = re.search(r"^\s*MACRO\s+%s\s(.*?)^\s*END\s+%s\s" % (re.escape(macro), re.escape(macro)),
                      text, re.S | re.M)
     if not body:
         raise TraceError("%s has no macro %s" % (path, macro))
-    pins = []
+    pins = {"INPUT": [], "OUTPUT": []}
     for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s", body.group(1),
                                     re.S | re.M):
-        if re.search(r"DIRECTION\s+INPUT\b", pin_body):
-            pins.append(pin)
-    if not pins:
-        raise TraceError("%s: %s has no input pin" % (path, macro))
+        direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+        if direction and direction.group(1) in pins:
+            pins[direction.group(1)].append(pin)
+    for direction, names in pins.items():
+        if not names:
+            raise TraceError("%s: %s has no %s pin" % (path, macro, direction.lower()))
     return pins
 
 
@@ -187,10 +202,11 @@ def write_lef(source, target, macro, results):
         if pin in results and words[:1] and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
             continue
         out.append(line)
-        if pin in results and words[:2] == ["DIRECTION", "INPUT"]:
+        if pin in results and words[:1] == ["DIRECTION"]:
             indent = line[:len(line) - len(line.lstrip())]
             reach = results[pin]
-            out.append("%sANTENNAGATEAREA %s ;\n" % (indent, figure(reach.gate_area)))
+            if words[1] == "INPUT" or reach.gates:
+                out.append("%sANTENNAGATEAREA %s ;\n" % (indent, figure(reach.gate_area)))
             if reach.diffusion:
                 out.append("%sANTENNADIFFAREA %s ;\n" % (indent, figure(diffusion_total(pin, reach))))
     os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
@@ -212,23 +228,28 @@ def figure(value):
 # report
 
 def table(macro, pins, results):
-    rows = [("pin", "gate area um2", "gates", "diffusion", "cells reached")]
+    rows = [("pin", "gate area um2", "gates", "diffusion um2", "diffusion", "cells reached")]
     for pin in pins:
         reach = results[pin]
-        diffusion = ", ".join(sorted({terminal for _, terminal, _ in reach.diffusion})) or "no"
-        cells = " ".join("%s:%d" % item for item in sorted(reach.cells.items()))
-        rows.append((pin, figure(reach.gate_area), str(reach.gates), diffusion, cells))
-    widths = [max(len(row[column]) for row in rows) for column in range(4)]
+        terminals = Counter(terminal for _, terminal, _ in reach.diffusion)
+        diffusion = " ".join("%s:%d" % item for item in sorted(terminals.items())) or "no"
+        area = figure(diffusion_total(pin, reach)) if reach.diffusion else "-"
+        cells = " ".join("%s:%d" % item
+                         for item in sorted((reach.cells + reach.diffusion_cells).items()))
+        rows.append((pin, figure(reach.gate_area), str(reach.gates), area, diffusion, cells))
+    widths = [max(len(row[column]) for row in rows) for column in range(5)]
     text = ["%s" % macro, ""]
     for row in rows:
-        text.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[4])
+        text.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[5])
     return "\n".join(line.rstrip() for line in text) + "\n"
 
 
 def kinds(pins, results):
     groups = {}
     for pin in pins:
-        groups.setdefault(re.sub(r"\[\d+\]$", "", pin), []).append(results[pin].gate_area)
+        reach = results[pin]
+        diffusion = diffusion_total(pin, reach) if reach.diffusion else 0.0
+        groups.setdefault(re.sub(r"\[\d+\]$", "", pin), []).append((reach.gate_area, diffusion))
     return groups
 
 
@@ -260,24 +281,37 @@ def main():
         tracer = Tracer(subckts, scale_um)
         ports = set(subckts[top]["ports"])
 
-        pins = lef_inputs(args.lef_in, args.macro)
+        # An output counts as traced only where it reaches a drain, source or diode, because
+        # its diffusion is what the LEF copy adds.
+        pins = lef_pins(args.lef_in, args.macro)
         results, untraced = {}, []
-        for pin in pins:
-            if pin.lower() not in ports:
-                untraced.append("%s is no port of %s" % (pin, args.macro))
-                continue
-            reach = tracer.trace(top, pin.lower())
-            if not reach.gates and not reach.diffusion:
-                untraced.append("%s reaches no gate and no diffusion" % pin)
-                continue
-            results[pin] = reach
+        for direction, names in pins.items():
+            for pin in names:
+                if pin.lower() not in ports:
+                    untraced.append("%s is no port of %s" % (pin, args.macro))
+                    continue
+                reach = tracer.trace(top, pin.lower())
+                if direction == "INPUT" and not reach.gates and not reach.diffusion:
+                    untraced.append("%s reaches no gate and no diffusion" % pin)
+                    continue
+                if direction == "OUTPUT" and not reach.diffusion:
+                    untraced.append("%s reaches no diffusion" % pin)
+                    continue
+                results[pin] = reach
         if untraced:
-            raise TraceError("%d input pins not traced: %s" % (len(untraced), "; ".join(untraced)))
+            total = len(pins["INPUT"]) + len(pins["OUTPUT"])
+            raise TraceError("%d of %d pins not traced: %s"
+                             % (len(untraced), total, "; ".join(untraced)))
 
-        report = table(args.macro, pins, results)
-        for kind, areas in kinds(pins, results).items():
-            report += "\n%-8s %3d pins  min %s  max %s" % (kind, len(areas), figure(min(areas)),
-                                                           figure(max(areas)))
+        # pin kinds
+        ordered = pins["INPUT"] + pins["OUTPUT"]
+        report = table(args.macro, ordered, results)
+        for kind, areas in kinds(ordered, results).items():
+            gate = [area for area, _ in areas]
+            diffusion = [area for _, area in areas]
+            report += "\n%-8s %3d pins  gate min %s  max %s  diffusion min %s  max %s" % (
+                kind, len(areas), figure(min(gate)), figure(max(gate)),
+                figure(min(diffusion)), figure(max(diffusion)))
         report += "\n"
         if args.lef_out:
             write_lef(args.lef_in, args.lef_out, args.macro, results)

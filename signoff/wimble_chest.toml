@@ -12,7 +12,8 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # The layout reads run-time copies of the SRAM LEFs that give each input pin the
-# gate area it drives in the kit's transistor netlist.
+# gate area it drives and each output pin the diffusion behind it, both traced in the
+# kit's transistor netlist.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
