@@ -55,20 +55,19 @@ $(A1_NETLIST): $(A1_SUMS)/synth.sum
 	@mkdir -p $(@D)
 	cd $(A1_TREE) && $(A1_ENV) $(call synthesize,$(LANES),$(abspath $@),$(abspath $(@:.v=.log)))
 
-# A1's synthesized netlist for sign-off: A0's synthesized netlist with the ECO carried over from
-# the two routed netlists. The patched RTL's own synthesis above serves the respin's own proof.
+# A1's synthesized netlist for sign-off: A0's synthesized netlist, in which the registers that
+# the patch changes or adds come with their cones from the patched RTL's synthesis above. It
+# reads no layout, so sign-off judges the ECO's spares against logic synthesized from the patch.
 A1_SYNTH_ECO := $(A1_DIR)/synth_eco/wimble_chest.v
 A1_SYNTH_ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(A1_VIEWS))
 .PHONY: a1-synth-eco
 a1-synth-eco: $(A1_SYNTH_ECO)
-$(eval $(call a1_sum_rule,synth_eco,$(NETLIST) $(FLOW_DIR)/final.v $(A1_FLOW)/final.v scripts/a1_synth.py scripts/netlist.py $(filter %.lib,$(A1_VIEWS))))
+$(eval $(call a1_sum_rule,synth_eco,$(NETLIST) $(A1_NETLIST) scripts/a1_synth.py scripts/netlist.py $(filter %.lib,$(A1_VIEWS))))
 $(A1_SYNTH_ECO): $(A1_SUMS)/synth_eco.sum
 	@mkdir -p $(@D)
-	python3 scripts/a1_synth.py --a0-synth $(NETLIST) --a0-final $(FLOW_DIR)/final.v --a1-final $(A1_FLOW)/final.v \
-	  $(addprefix --liberty ,$(A1_SYNTH_ECO_LIBERTY)) $@.tmp
+	python3 scripts/a1_synth.py --a0-synth $(NETLIST) --a1-synth $(A1_NETLIST) \
+	  $(addprefix --liberty ,$(A1_SYNTH_ECO_LIBERTY)) $@.tmp > $(@:.v=.log)
 	mv $@.tmp $@
-$(FLOW_DIR)/final.v: $(FLOW_DIR)/finish.odb ;
-$(A1_FLOW)/final.v: $(A1_FLOW)/finish.odb ;
 
 # layout
 A1_FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(A1_VIEWS) tools/tools.mk $(wildcard tools/hooks/*.tcl) $(FLOW_SETTINGS)

@@ -7,10 +7,11 @@ patience = 3
 a0 = "build/flow"
 a1 = "build/a1"
 
-# A1's cells are A0's, so its synthesized netlist is A0's with the ECO's rewired pins and
-# spares carried over (scripts/a1_synth.py); the patched RTL's own synthesis restructures
-# arithmetic that the layout keeps as A0 built it. The rtl check proves the routed netlist
-# against the patched RTL.
+# A1's synthesized netlist is A0's, in which the registers that the patch changes or adds come
+# with their cones from the patched RTL's synthesis (scripts/a1_synth.py), so the ECO's spares
+# are judged against logic synthesized from the patch. The other registers keep A0's cones,
+# because that synthesis also rearranges logic that the patch leaves alone, such as the lanes'
+# multipliers. The rtl check proves the routed netlist against the patched RTL.
 [files]
 synth = "$a1/synth_eco/wimble_chest.v"
 def = "$a1/flow/final.def"
@@ -23,7 +24,8 @@ layers = ["met5", "via4"]
 reason = "respin A1 changes only the mcon, met1 to met4 and via1 to via3 masks: it rewires spare cells and A0 registers that A0 already places, so met5, via4 and every cell stay as A0 left them; each new mcon via carries an li1 pad inside a cell's li1 pin, so li1 is judged on the masks by the project's layout XOR instead"
 
 # The layout reads run-time copies of the SRAM LEFs that give each input pin the
-# gate area it drives in the kit's transistor netlist.
+# gate area it drives and each output pin the diffusion behind it, both traced in the
+# kit's transistor netlist.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$a0/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
