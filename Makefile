@@ -91,9 +91,9 @@ $(eval $(call sum_rule,route,$(FLOW_DIR)/cts.odb flow/route.tcl flow/fill.tcl $(
 ECO_PARASITICS ?=
 export ECO_PARASITICS
 ECO_SPEF := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef,$(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef)
-$(eval $(call sum_rule,extract,$(FLOW_DIR)/route.odb flow/extract.tcl $(FLOW_COMMON)))
-$(eval $(call sum_rule,eco,$(FLOW_DIR)/route.odb $(ECO_SPEF) flow/eco.tcl flow/fill.tcl $(FLOW_COMMON),ECO_PARASITICS=$(ECO_PARASITICS)))
-$(eval $(call sum_rule,eco2,$(FLOW_DIR)/eco.odb flow/eco.tcl flow/fill.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,extract,$(FLOW_DIR)/route.odb flow/extract.tcl flow/parasitics.tcl $(FLOW_COMMON)))
+$(eval $(call sum_rule,eco,$(FLOW_DIR)/route.odb $(ECO_SPEF) flow/eco.tcl flow/parasitics.tcl flow/fill.tcl $(FLOW_COMMON),ECO_PARASITICS=$(ECO_PARASITICS)))
+$(eval $(call sum_rule,eco2,$(FLOW_DIR)/eco.odb flow/eco.tcl flow/parasitics.tcl flow/fill.tcl $(FLOW_COMMON)))
 $(eval $(call sum_rule,finish,$(FLOW_DIR)/eco2.odb flow/finish.tcl flow/picture.tcl flow/merge_gds.py $(FLOW_COMMON)))
 
 # The ECO's second round runs the same script on the first round's result.

@@ -9,8 +9,6 @@ set from [expr {$round == 1 ? "route" : "eco"}]
 set stage [expr {$round == 1 ? "eco" : "eco$round"}]
 read_db $build_dir/$from.odb
 set ::clock_tree_built 1
-read_sdc $layout_sdc
-set_propagated_clock [all_clocks]
 source $wire_rc
 hook rc
 set_dont_use $dont_use
@@ -19,12 +17,26 @@ set_placement_padding -masters $spare_tie -left 1 -right 1
 
 set block [ord::get_db_block]
 
-# parasitics
+# parasitics and constraints
 # Sign-off's own extraction of the routed layout is read where ECO_PARASITICS names the folder
 # that holds it, else the extraction stage's.
 set parasitics [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne "" ? $::env(ECO_PARASITICS) : ""}]
+set spef_files {}
 foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  read_spef -corner $corner [expr {$parasitics ne "" && $round == 1 ? "$parasitics/$name.spef" : "$build_dir/${from}_$corner.spef"}]
+  lappend spef_files $corner [expr {$parasitics ne "" && $round == 1 ? "$parasitics/$name.spef" : "$build_dir/${from}_$corner.spef"}]
+}
+foreach {corner file} $spef_files {
+  read_spef -corner $corner $file
+}
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# as it is read, so the SDC is read behind the parasitics, as in sign-off. Read ahead of them on
+# r22, it picked a register 0.10 ns after the mean at the slow corner (0.14 ns on sign-off's
+# parasitics), and every input path read that much worse (r24). The parasitics are read again
+# for the SDC's loads.
+read_sdc $layout_sdc
+set_propagated_clock [all_clocks]
+foreach {corner file} $spef_files {
+  read_spef -corner $corner $file
 }
 
 set report $build_dir/$stage.rpt
@@ -120,14 +132,14 @@ global_connect
 check_placement
 
 write_db $build_dir/$stage.odb
+write_def $build_dir/$stage.def
 
 # reports after the repair
-# The database is written, so extraction may drop the router's patches here.
-foreach {corner rules} {slow max fast min} {
-  extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  write_spef $build_dir/${stage}_$corner.spef
-}
+# OpenROAD's extractor reads the DEF, as in the extraction stage.
+set ::env(EXTRACT_STAGE) $stage
 foreach corner {slow fast} {
+  set ::env(EXTRACT_CORNER) $corner
+  exec openroad -no_init -threads $threads -exit flow/parasitics.tcl >@ stdout 2>@ stderr
   read_spef -corner $corner $build_dir/${stage}_$corner.spef
 }
 report_wns -max >> $report

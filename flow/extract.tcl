@@ -1,12 +1,14 @@
 # Extraction of the routed layout at the slow and fast corners, for the ECO stage
 
-source flow/load.tcl
+source flow/settings.tcl
 read_db $build_dir/route.odb
+write_def $build_dir/route.def
 
-# The kit's rules at the max corner go with the slow cells and those at the min corner with the
-# fast ones, as in sign-off. Extraction drops the router's patches from the session, so it runs
-# apart from the stages that write a database.
-foreach {corner rules} {slow max fast min} {
-  extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  write_spef $build_dir/route_$corner.spef
+# OpenROAD's extractor reads the DEF, as in sign-off. On r22 the router's own extraction read the
+# reset recovery 0.10 ns worse than sign-off, and 1% of the setup endpoints 0.2 ns worse or more
+# (r24).
+set ::env(EXTRACT_STAGE) route
+foreach corner {slow fast} {
+  set ::env(EXTRACT_CORNER) $corner
+  exec openroad -no_init -threads $threads -exit flow/parasitics.tcl >@ stdout 2>@ stderr
 }

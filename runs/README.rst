@@ -261,3 +261,14 @@ estimated parasitics, unless the note names a sign-off run.
      - 0
      - 924,850 at the start of placement
      - status bit 9 register by the pins; ECO variants r22a to r22d; the A0 of the whole sign-off runs
+   * - r24
+     - r22's finished layout (51565ad), ECO timing only
+     - ECO timing
+     - +0.018 (ECO stage, was -0.077; sign-off +0.017)
+     - 0.00
+     - +0.078 (ECO stage, was +0.092)
+     - mean 3.91 (was 3.80 on the router's extraction)
+     - n/a
+     - n/a
+     - n/a
+     - ECO extraction by OpenROAD, constraints read behind the parasitics
