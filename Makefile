@@ -161,6 +161,15 @@ check-reset:
 	  *) echo "RESET XCHECK FAIL: the simulator ended with status $$status, see $(RESET_DIR)/sim.log" ;; esac; \
 	exit 1
 
+# SRAM port clock gates against the macros' chip-select latches, and the same bench on wrappers
+# whose port clocks stop right after an access, which it must reject
+.PHONY: check-sram-gates check-sram-gates-bad
+check-sram-gates:
+	bash tests/run_sram_gate.sh
+
+check-sram-gates-bad:
+	bash tests/run_sram_gate.sh --bad
+
 # layout checks
 check-spares: $(FLOW_DIR)/finish.odb
 	python3 scripts/spare_coverage.py $(FLOW_DIR)/final.def

@@ -89,6 +89,8 @@ module wc_smooth
 
   wc_sram_512x32 #(.USE_PORT1(1'b1)) u_estimate (
     .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
     .enable0     (write_valid),
     .write0      (1'b1),
     .address0    (write_address),

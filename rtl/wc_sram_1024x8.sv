@@ -1,6 +1,8 @@
 // 1024x8 SRAM macro with registered read data
 module wc_sram_1024x8 (
   input  logic       clk,
+  input  logic       reset_n,
+  input  logic       test_mode,
   input  logic       enable0,
   input  logic       write0,
   input  logic [9:0] address0,
@@ -11,25 +13,60 @@ module wc_sram_1024x8 (
   output logic [7:0] read_data1
 );
 
+  logic       clock0;
+  logic       clock1;
   logic       chip_select0_n;
   logic       write0_n;
   logic       chip_select1_n;
   logic [7:0] macro_data0;
   logic [7:0] macro_data1;
 
+  // port clocks
+  // The macro's clock pins draw the same energy on every edge, selected or
+  // not, so a port's clock runs only in the cycles that access it and in the
+  // cycle after. The macro latches its chip select on the rising edge and
+  // keeps the word line on while the clock stays low, so the edge after an
+  // access must find the port deselected. Reset runs every port's clock.
+  logic port0_close;
+  logic port1_close;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      port0_close <= 1'b1;
+      port1_close <= 1'b1;
+    end else begin
+      port0_close <= enable0;
+      port1_close <= enable1;
+    end
+  end
+
+  wc_clock_gate u_gate0 (
+    .clk       (clk),
+    .enable    (enable0 || port0_close),
+    .test_mode (test_mode),
+    .gated_clk (clock0)
+  );
+
+  wc_clock_gate u_gate1 (
+    .clk       (clk),
+    .enable    (enable1 || port1_close),
+    .test_mode (test_mode),
+    .gated_clk (clock1)
+  );
+
   assign chip_select0_n = !enable0;
   assign write0_n = !write0;
   assign chip_select1_n = !enable1;
 
   sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
-    .clk0   (clk),
+    .clk0   (clock0),
     .csb0   (chip_select0_n),
     .web0   (write0_n),
     .wmask0 (1'b1),
     .addr0  (address0),
     .din0   (write_data0),
     .dout0  (macro_data0),
-    .clk1   (clk),
+    .clk1   (clock1),
     .csb1   (chip_select1_n),
     .addr1  (address1),
     .dout1  (macro_data1)

@@ -3,6 +3,8 @@ module wc_sram_512x32 #(
   parameter bit USE_PORT1 = 1
 ) (
   input  logic        clk,
+  input  logic        reset_n,
+  input  logic        test_mode,
   input  logic        enable0,
   input  logic        write0,
   input  logic [8:0]  address0,
@@ -15,6 +17,7 @@ module wc_sram_512x32 #(
   output logic [31:0] read_data1
 );
 
+  logic        clock0;
   logic        chip_select0_n;
   logic        write0_n;
   logic [31:0] macro_data0;
@@ -26,11 +29,49 @@ module wc_sram_512x32 #(
   logic [31:0] macro_data1;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // port clocks
+  // The macro's clock pins draw the same energy on every edge, selected or
+  // not, so a port's clock runs only in the cycles that access it and in the
+  // cycle after. The macro latches its chip select on the rising edge and
+  // keeps the word line on while the clock stays low, so the edge after an
+  // access must find the port deselected. Reset runs every port's clock.
+  logic port0_close;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      port0_close <= 1'b1;
+    end else begin
+      port0_close <= enable0;
+    end
+  end
+
+  wc_clock_gate u_gate0 (
+    .clk       (clk),
+    .enable    (enable0 || port0_close),
+    .test_mode (test_mode),
+    .gated_clk (clock0)
+  );
   assign chip_select0_n = !enable0;
   assign write0_n = !write0;
 
   if (USE_PORT1) begin : gen_port1
-    assign clock1 = clk;
+    logic port1_close;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        port1_close <= 1'b1;
+      end else begin
+        port1_close <= enable1;
+      end
+    end
+
+    wc_clock_gate u_gate1 (
+      .clk       (clk),
+      .enable    (enable1 || port1_close),
+      .test_mode (test_mode),
+      .gated_clk (clock1)
+    );
+
     assign chip_select1_n = !enable1;
     assign macro_address1 = address1;
   end else begin : gen_port1_tied
@@ -40,7 +81,7 @@ module wc_sram_512x32 #(
   end
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (clock0),
     .csb0   (chip_select0_n),
     .web0   (write0_n),
     .wmask0 (4'b1111),

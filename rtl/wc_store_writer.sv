@@ -40,6 +40,8 @@ module wc_store_writer
 
   wc_sram_512x32 #(.USE_PORT1(1'b0)) u_bank_a (
     .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
     .enable0     (enable_a),
     .write0      (!tag0.bank),
     .address0    (address0),
@@ -52,6 +54,8 @@ module wc_store_writer
 
   wc_sram_512x32 #(.USE_PORT1(1'b0)) u_bank_b (
     .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
     .enable0     (enable_b),
     .write0      (tag0.bank),
     .address0    (address0),

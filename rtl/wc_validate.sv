@@ -59,6 +59,8 @@ module wc_validate
 
   wc_sram_1024x8 u_decisions (
     .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
     .enable0     (decision_write),
     .write0      (1'b1),
     .address0    (decision_address),

@@ -43,6 +43,8 @@ function_steps() {
   step cases "" make cases
   step bench "" make bench
   step reset_xcheck "" make check-reset
+  step sram_gates "" make check-sram-gates
+  step sram_gates_bad "" make check-sram-gates-bad
   step a1_bench "" bash scripts/a1_bench.sh
   step signoff_function "" make signoff-function
 }
@@ -67,7 +69,7 @@ function_steps &
 layout_steps
 wait
 
-order="model cases bench reset_xcheck a1_bench signoff_function flow flow_gate signoff_early
+order="model cases bench reset_xcheck sram_gates sram_gates_bad a1_bench signoff_function flow flow_gate signoff_early
   floorplan floorplan_bad signoff_slack spare_coverage scan_flush equivalence respin_a1"
 passed=0
 failed=0
