@@ -62,7 +62,19 @@ module wc_smooth
     end
   end
 
-  always_ff @(posedge clk) begin
+  // delay-line clock
+  // Only the update stage reads the delay lines, and it takes writing beats
+  // alone, so they shift only while a writing beat is on its way there.
+  logic delay_clk;
+
+  wc_clock_gate u_delay_gate (
+    .clk       (clk),
+    .enable    (writing0 || (|writing_pipe[UPDATE-2:1])),
+    .test_mode (test_mode),
+    .gated_clk (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     tag_pipe[1].training <= tag0.action == ACTION_TRAINING;
     tag_pipe[1].last <= tag0.last;
     tag_pipe[1].channel <= tag0.channel;
@@ -105,7 +117,7 @@ module wc_smooth
   logic [31:0]      mantissa_pipe [STAGE_READ_DATA+1:UPDATE-1];
   logic [1:0][27:0] raw_pipe [RAW:UPDATE-1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge delay_clk) begin
     mantissa_pipe[STAGE_READ_DATA+1] <= estimate2;
     for (int n = STAGE_READ_DATA + 2; n < UPDATE; n++) begin
       mantissa_pipe[n] <= mantissa_pipe[n-1];
