@@ -184,6 +184,7 @@ set cts_arguments {
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   -sink_clustering_size 40
   -sink_clustering_max_diameter 200
+  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8
 }
 set hold_margin 0.1
 set setup_margin 0.0
