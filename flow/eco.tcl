@@ -61,6 +61,50 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# reset network
+# The repairs string buffers along the reset nets that run across the die, and on r31 the
+# first round took the recovery into the smoothing units from 0.00 to -9.92 ns, so the reset
+# network keeps the buffers and wires that routing gave it. It is traced from every set and
+# reset pin back through buffers, inverters and the test-mode bypass to the synchronizer and
+# rst_n.
+set reset_nets {}
+set reset_cells {}
+set queue {}
+foreach inst [$block getInsts] {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+array set reset_seen {}
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[info exists reset_seen([$net getId])] || [$net isSpecial]} continue
+  set reset_seen([$net getId]) 1
+  lappend reset_nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv|mux2)_\d+$} [[$driver getMaster] getName]]} continue
+    lappend reset_cells $driver
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+foreach net $reset_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $reset_cells {
+  $inst setDoNotTouch 1
+}
+puts "eco: [llength $reset_nets] reset nets and [llength $reset_cells] of their cells kept as routed"
+
 # repair
 # Pins are not swapped and logic is not rebuilt, so only new and resized cells change the
 # wiring.
@@ -78,6 +122,13 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
 # hold is checked behind them.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin 0 -skip_pin_swap
+
+foreach net $reset_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $reset_cells {
+  $inst setDoNotTouch 0
+}
 
 # Cells that kept their master are locked while the rows are legalized, so that only new and
 # resized cells move.
