@@ -5,8 +5,11 @@ The plan was read against the requirements by reviewers who had no part in
 it. Each row is a case that broke the plan, with its severity, the fix that
 the specification now carries, and the test or run that covers it. Rows 1 to
 10 come from the first review of the architecture, rows 11 to 15 from a
-second review of the plan, and rows 16 to 27 from a third review of respin A1
-and of the floorplans tried at the die-area goal.
+second review of the plan, rows 16 to 27 from a third review of respin A1
+and of the floorplans tried at the die-area goal, and rows 28 to 39 from a
+fourth review of the clock gating planned for release 1.1 (SRAM port clocks,
+the smoothing units' delay lines, and the lanes' stages, which the release
+later left out).
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +235,63 @@ and of the floorplans tried at the die-area goal.
      - Two lanes need their own bench, model runs and A1 patch, and reach the
        latency bound of 10 cycles exactly. Not tried.
      - Not covered.
+   * - 28
+     - An SRAM port whose clock stops after a selected edge keeps its word line on, because the macro latches ``csb`` on the rising edge and enables the word line while the clock is low. The open row then meets the other port's accesses to the same row, for example the estimate write of subcarrier 51 after its read.
+     - serious
+     - Each port's clock also runs in the cycle after an access, so that the macro latches the port deselected, and reset runs every port's clock.
+     - ``make check-sram-gates`` (a model of the macro's chip-select latch on random accesses) and ``make check-sram-gates-bad`` (wrappers without the closing edge fail).
+   * - 29
+     - A gate checks its enable at its own clock pin, earlier than the macro's pin, and the selects of the symbol stores and the estimate read port come from the scheduler's tag across the die.
+     - serious
+     - The gates take the exact select, and the enable paths are timed as clock-gating checks in every layout stage. In run r28 one of them missed by 3.03 ns on the layout tool's estimate under a poor tree; run r31 and the final layout meet them.
+     - Sign-off's slack check of the final layout (whole sign-off run).
+   * - 30
+     - The macros' Liberty charges the same energy on every clock edge, so most of the SRAM saving rests on that view, while a deselected cycle in silicon draws less than a selected one.
+     - serious
+     - The power tables give the SRAM share apart from the rest, every power figure is marked as an estimate, and the README states the figure without the SRAM term.
+     - Run records r25 and r31, and the power table of release 1.1.
+   * - 31
+     - Respin A1 is built on A0's layout, so the new base needs a new A1. The pilot decode reads antenna 1's stage-17 tag, which a gated delay line holds between writing beats, and spare flops without reset must stay on a free-running clock.
+     - serious
+     - A1 is rebuilt on the new A0 by the same ECO script. The A1 rule already qualifies the pilot bit with ``writing_pipe[17]``, which is not gated, and the spare flops hang on the ungated clock net.
+     - A1 bench, ``make a1-equiv``, and A1's whole sign-off run.
+   * - 32
+     - Gated branches, single-sink SRAM gates and branches behind gates are balanced coarsely by the tree builder, and new paths from free to gated registers have little hold margin.
+     - moderate
+     - None beyond the tree's skew bound and the repairs.
+     - Sign-off's clocks and slack checks in both modes.
+   * - 33
+     - After retraining, a decision-memory port that is not clocked for training beats would keep a row open on the bank that the training symbol then writes.
+     - question
+     - The closing edge of row 28.
+     - As row 28.
+   * - 34
+     - A new enable stuck at 1 only adds clock edges, and sign-off replaces such a mutant only if its proof ends in time.
+     - moderate
+     - None: such a mutant is an equivalent one.
+     - Sign-off's mutants check passes with three survivors, one on the delay-line gate's enable, reasoned in the verification plan.
+   * - 35
+     - The estimate writes of subcarriers 50 and 51 come after beat 51, when no writing beat is in the delay lines.
+     - question
+     - None needed: the closing shifts use the window registers, not the delay lines.
+     - Bench runs workload and back_to_back, bit-exact against the model.
+   * - 36
+     - With gated port clocks the kit's SRAM model no longer drives its read data unknown after each edge, so gate-level simulation would miss a read register that loads in the wrong cycle.
+     - minor
+     - None.
+     - Listed in the verification plan, Not covered.
+   * - 37
+     - The gates' test pins hang on ``test_mode``, and the chains cross gated branches without lockup latches.
+     - minor
+     - ``test_mode`` forces every gate on, and the chains share one clock.
+     - Sign-off's slack check in the shift mode, and ``make check-scan-flush``.
+   * - 38
+     - The plan gives stage numbers for four lanes only.
+     - minor
+     - The smoothing stages follow ``UPDATE``, and the lanes keep one clock at two lanes. Two lanes are still not simulated.
+     - Listed in the verification plan, Not covered.
+   * - 39
+     - Synthesis could join the equal enable pipes of the lanes and units, which sign-off's rtl check cannot follow.
+     - minor
+     - Synthesis keeps every register.
+     - Sign-off's rtl check in the whole run.

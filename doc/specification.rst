@@ -420,6 +420,16 @@ The level index is ``(L + 7) / 2``; a BPSK decision stores Q index 0.
 break. Idle ports are deselected (``csb`` high), and the symbol stores' port 1
 is tied off.
 
+Each port in use has its own clock gate in the wrapper. The macro's Liberty
+charges the same energy on every edge of ``clk0`` and ``clk1``, selected or
+not, and the macro clocks its address and data latches on every edge, so a
+port's clock runs only in a cycle that accesses the port and in the cycle
+after it. The macro latches ``csb`` on the rising edge and keeps the port's
+word line on while the clock stays low, so the edge after an access must find
+the port deselected, or the row would stay open into the other port's
+accesses. Reset runs every port's clock. The gate's enable is the port's select
+or the register that holds the select for one cycle.
+
 The macros' read data leave the macro after the falling edge, about 3 ns
 later in the models. Each wrapper registers its read data at the next rising
 edge, beside the macro.
@@ -500,7 +510,11 @@ rooted at the south edge below the centre column and reaches every register,
 clock gate and the 18 SRAM clock pins in use. Clock gates (the kit's
 ``sdlclkp``, behind ``wc_clock_gate``) sit on the validation, update and
 smoothing stages and on the per-channel register banks, each enabled by the
-beat's valid bit. ``test_mode`` forces every gate on.
+beat's valid bit, and on each SRAM port (see Memories). The smoothing units'
+delay lines to the update stage have one gate each, on while a writing beat is
+in one of their stages or enters them, so a stage that holds no writing beat
+keeps its old word, which the update stage never takes. ``test_mode`` forces
+every gate on.
 
 Every flip-flop becomes a scan flop, and 16 chains are stitched by location
 after the first global placement. ``scan_en`` is buffered as a tree. The chains

@@ -103,6 +103,15 @@ caught. Both survivors change no output, by reading the code:
   every cycle instead of only after a read. The previous sample is used only
   at stage 2 of a data beat, whose own read has just set the select.
 
+The clock gates of release 1.1 leave the draw where it was but for one
+mutant. In the run on the gated RTL (``build/so_function`` of run r28) the same
+two survivors stand, and a third sits on the new gate of a smoothing unit's
+delay lines: ``writing0`` stuck at 1 in its enable. That gate then runs in every
+cycle, and the delay lines load words that no later stage reads, because the
+update stage takes writing beats alone, so no output changes. Sign-off's proof
+of it did not finish in its time, so it stays a survivor. Both draws pass the
+bars.
+
 The first draw, before the directed cases of the exponent and pilots runs
 existed, left five survivors in arithmetic that no run reached: alignment
 shifts of 4 or more, a channel with a write exponent other than 4, and sums
@@ -145,6 +154,11 @@ to fail once on a bad input.
    * - equivalence of the routed netlist with the RTL
      - ``make equiv``
      - ``make equiv-bad``: one NAND2 turned into a NOR2
+   * - SRAM port clocks: every access gets its edge, and no port clock stops
+       with the macro's chip select latched on (``tests/sram_gate_tb.sv``, a
+       model of the macro's control latch)
+     - ``make check-sram-gates``
+     - ``make check-sram-gates-bad``: the wrappers without the closing edge
 
 Respin A1
 ---------
@@ -232,9 +246,19 @@ Not covered
   near a status word or through the scan chains. At gate level they run only
   in sign-off's gatesim check, which runs the twelve runs of sign-off's A1
   bench on A1's synthesized and routed netlists.
-* A1's synthesized netlist for sign-off is A0's with the ECO carried over
-  (``make a1-synth-eco``), not a synthesis of the patched RTL: against the
-  latter, whose multipliers come out in another structure, sign-off's
-  equivalence check left 46 registers of lane 0 undecided. The patched RTL is
-  reached by sign-off's rtl check of the routed netlist and by the project's
-  own proof (``make a1-equiv``).
+* A1's synthesized netlist for sign-off is A0's, in which the registers that
+  the patch changes or adds take their cones from a synthesis of the patched
+  RTL (``make a1-synth-eco``). The cones that count as unchanged are found by
+  random simulation, not by proof. A change that the simulation missed would
+  fail sign-off's equivalence check instead of passing it, and the patched RTL
+  is also reached by sign-off's rtl check of the routed netlist and by the
+  project's own proof (``make a1-equiv``).
+* The SRAM port-clock check models only the macro's chip-select latch, as the
+  kit's transistor netlist shows it (``control_logic_rw`` and
+  ``control_logic_r``). The word line that a stopped clock would leave on is
+  reasoned from that netlist and was not simulated at transistor level.
+* With the port clocks gated, the kit's SRAM model no longer drives its read
+  data unknown after every edge, so a read register that loaded in the wrong
+  cycle would take an old word in gate-level simulation instead of an unknown.
+  The read registers load only behind a read, as the bench's bit-exact
+  comparison of every run checks at RTL.
