@@ -110,17 +110,20 @@ puts "eco: [llength $reset_nets] reset nets and [llength $reset_cells] of their 
 # wiring.
 remove_fillers
 global_route -start_incremental
-# The SRAM outputs may drive only 27.6 fF, and sign-off read one of them 9.5% over the limit
-# after the first two rounds (r22), where this stage's own extraction had met it, so the second
-# round keeps 15% of every load limit in hand.
-set eco_cap_margin [expr {$round == 1 ? $eco_slew_margin : 15}]
+# The SRAM outputs may drive only 27.6 fF. On r22 the second round kept 15% of every load limit
+# in hand, because this stage's own extraction then read them lighter than sign-off. It reads
+# sign-off's extraction now (r24), and on r32 that margin strung nine buffers along a read-data
+# net that met its limit, which then missed it and setup (0.04 pF, -0.06 ns), so both rounds
+# keep the slew margin.
+set eco_cap_margin $eco_slew_margin
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
 
 # Hold cells on long nets can break the slew limit, so the limits are repaired once more and
-# hold is checked behind them.
+# setup and hold are checked behind them.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin 0 -skip_pin_swap
 
 foreach net $reset_nets {
