@@ -103,14 +103,14 @@ a1-equiv: $(A1_EQUIV_DIR)/in/stages/hints.lec $(A1_EQUIV_DIR)/in/ref.v $(A1_FLOW
 	if [ $$status -ne 0 ]; then echo "EQUIV FAIL: $(A1_FLOW)/final.v, status $$status, see $(A1_EQUIV_DIR)/final.log"; exit 1; fi; \
 	echo "EQUIV PASS: $(A1_FLOW)/final.v"
 
-# The proof must find a wrong A1. This copy of final.v turns the first NAND2 of the logic into a
-# NOR2, as the A0 check does, and passes only if the checker reports a difference. A wrong gate
-# among the spares that the ECO wired is no good here: it changes registers that have no partner
-# in the reference, and the checker then ends with no answer (exit 2) instead of a difference.
-a1-equiv-bad: $(A1_EQUIV_DIR)/in/stages/hints.lec $(A1_EQUIV_DIR)/in/ref.v $(A1_FLOW)/finish.odb scripts/drop_ports.py
+# The proof must find a wrong A1. This copy of final.v inverts the output buffer of dec_valid
+# and passes only if the checker reports a difference. A wrong gate among the spares that the ECO
+# wired is no good here: it changes registers that have no partner in the reference, and the
+# checker then ends with no answer (exit 2) instead of a difference. So, on A1 built on r33, did
+# the first NAND2 of the logic turned into a NOR2: no relation between the registers was found.
+a1-equiv-bad: $(A1_EQUIV_DIR)/in/stages/hints.lec $(A1_EQUIV_DIR)/in/ref.v $(A1_FLOW)/finish.odb scripts/drop_ports.py scripts/invert_output.py
 	@mkdir -p $(A1_EQUIV_DIR)
-	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(A1_FLOW)/final.v > $(A1_EQUIV_DIR)/final_bad.v
-	! cmp -s $(A1_FLOW)/final.v $(A1_EQUIV_DIR)/final_bad.v
+	python3 scripts/invert_output.py $(A1_FLOW)/final.v $(A1_EQUIV_DIR)/final_bad.v --port dec_valid
 	python3 scripts/drop_ports.py $(A1_EQUIV_DIR)/final_bad.v $(A1_EQUIV_DIR)/in/final_bad.v $(addprefix --port ,$(EQUIV_PORTS))
 	$(call equivalence_job,in/final_bad.v,$(A1_EQUIV_LIBERTY),$(A1_EQUIV_DIR)/final_bad.yaml)
 	@status=0; ($(call prove_equivalence,$(A1_EQUIV_DIR),final_bad.yaml,final_bad.log)) || status=$$?; \
