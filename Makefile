@@ -297,11 +297,11 @@ equiv: $(EQUIV_DIR)/in/stages/hints.lec $(EQUIV_DIR)/in/ref.v $(FLOW_DIR)/finish
 	if [ $$status -ne 0 ]; then echo "EQUIV FAIL: $(FLOW_DIR)/final.v, status $$status, see $(EQUIV_DIR)/final.log"; exit 1; fi; \
 	echo "EQUIV PASS: $(FLOW_DIR)/final.v"
 
-# The proof must find a wrong netlist. This copy of final.v turns the first NAND2 of the logic
-# into a NOR2, and passes only if the checker reports a difference.
-equiv-bad: $(EQUIV_DIR)/in/stages/hints.lec $(EQUIV_DIR)/in/ref.v $(FLOW_DIR)/finish.odb scripts/drop_ports.py
-	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(FLOW_DIR)/final.v > $(EQUIV_DIR)/final_bad.v
-	! cmp -s $(FLOW_DIR)/final.v $(EQUIV_DIR)/final_bad.v
+# The proof must find a wrong netlist. This copy of final.v inverts the output buffer of
+# dec_valid, and passes only if the checker reports a difference. On r33 the first NAND2 of the
+# logic turned into a NOR2 left the checker with no relation between the registers (exit 2).
+equiv-bad: $(EQUIV_DIR)/in/stages/hints.lec $(EQUIV_DIR)/in/ref.v $(FLOW_DIR)/finish.odb scripts/drop_ports.py scripts/invert_output.py
+	python3 scripts/invert_output.py $(FLOW_DIR)/final.v $(EQUIV_DIR)/final_bad.v --port dec_valid
 	python3 scripts/drop_ports.py $(EQUIV_DIR)/final_bad.v $(EQUIV_DIR)/in/final_bad.v $(addprefix --port ,$(EQUIV_PORTS))
 	$(call equivalence_job,in/final_bad.v,$(EQUIV_LIBERTY),$(EQUIV_DIR)/final_bad.yaml)
 	@status=0; ($(call prove_equivalence,$(EQUIV_DIR),final_bad.yaml,final_bad.log)) || status=$$?; \
