@@ -3,7 +3,10 @@ Runs
 
 One row for each run of the flow that decided something. The record of each
 run sits beside this table. Slack figures are the layout tool's own, on
-estimated parasitics, unless the note names a sign-off run.
+estimated parasitics, unless the note names a sign-off run; from r30 on, the
+ECO's figures rest on sign-off's extraction (run r24). From r25 on, the clock
+tree column gives the clock tree stage's range of latency to the sinks at ss
+on estimated wires, and the tree's buffers and levels.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +264,17 @@ estimated parasitics, unless the note names a sign-off run.
      - 0
      - 924,850 at the start of placement
      - status bit 9 register by the pins; ECO variants r22a to r22d; the A0 of the whole sign-off runs
+   * - r23
+     - r22's routed and finished layouts, SRAM views only
+     - antenna check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - SRAM outputs given their diffusion (0.5539 um2): without the router's diodes 2 read-data nets fail against 31 before
    * - r24
      - r22's finished layout (51565ad), ECO timing only
      - ECO timing
@@ -272,3 +286,102 @@ estimated parasitics, unless the note names a sign-off run.
      - n/a
      - n/a
      - ECO extraction by OpenROAD, constraints read behind the parasitics
+   * - r25
+     - 51565ad with SRAM port gates
+     - GDS
+     - -0.05
+     - -0.10
+     - 0.00
+     - 1.41 to 4.16; 1,523 buffers, 12 levels
+     - 4,457 at placement
+     - 0
+     - n/a
+     - power 206.00 mW (sign-off, estimate), clock 38.85 mW
+   * - r26
+     - r25 with 72 delay-line stage gates
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 1.52 to 4.72; 1,712 buffers, 12 levels
+     - 8,110 at placement; congestion at routing
+     - n/a
+     - n/a
+     - stopped: GRT-0116 near antenna 0's estimate memory
+   * - r27
+     - r26 with 72 lane stage gates
+     - GDS
+     - -1.04
+     - -14.81
+     - 0.00
+     - 1.48 to 4.57; 2,036 buffers, 13 levels
+     - 12,070 at placement
+     - 0
+     - n/a
+     - power 184.22 mW (sign-off), clock 37.83 mW; routing detours, -2.72 ns at routing
+   * - r28
+     - group gates, closing edge on SRAM ports
+     - first ECO round
+     - -2.56
+     - -268
+     - 0.00
+     - 1.68 to 4.97; 1,619 buffers, 15 levels
+     - 6,741 at placement
+     - n/a
+     - n/a
+     - stopped: -3.03 ns at routing on the estimate read port's gate; function groups pass
+   * - r29
+     - r28 with clkbuf_8 leaves
+     - GDS
+     - -11.22
+     - -793
+     - 0.00
+     - 1.71 to 5.05; 2,127 buffers, 15 levels
+     - 6,741 at placement
+     - n/a
+     - n/a
+     - power 181.07 mW (sign-off), clock 33.69 mW; ECO strung buffers along the reset net
+   * - r30
+     - r29 with the ECO of r24
+     - second ECO round
+     - -5.34
+     - -319
+     - 0.00
+     - as r29
+     - as r29
+     - n/a
+     - n/a
+     - -0.24 ns at the ECO's start on sign-off's extraction; the reset net again
+   * - r31
+     - lane gates dropped
+     - GDS
+     - -11.60
+     - -207
+     - 0.00
+     - 1.46 to 4.42; 1,810 buffers, 13 levels
+     - 6,657 at placement
+     - 0
+     - n/a
+     - met at the ECO's start; the ECO's repairs wrecked the reset recovery
+   * - r32
+     - r31's routed layout, reset network kept
+     - GDS
+     - -0.06
+     - -0.06
+     - 0.00
+     - as r31
+     - as r31
+     - 0
+     - n/a
+     - second round's load margin strung nine buffers on an SRAM output (0.04 pF)
+   * - r33
+     - r31's routed layout, ECO with the slew margin on loads
+     - GDS
+     - +0.05
+     - 0.00
+     - +0.09
+     - as r31
+     - as r31
+     - 0
+     - n/a
+     - the layout of release 1.1; sign-off figures in signoff.csv
