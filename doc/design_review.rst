@@ -243,13 +243,13 @@ later left out).
    * - 29
      - A gate checks its enable at its own clock pin, earlier than the macro's pin, and the selects of the symbol stores and the estimate read port come from the scheduler's tag across the die.
      - serious
-     - The gates take the exact select, and the enable paths are timed as clock-gating checks in every layout stage. In run r28 one of them missed by 3.03 ns on the layout tool's estimate under a poor tree; run r31 and the final layout meet them.
+     - The gates take the exact select, and the enable paths are timed as clock-gating checks in every layout stage. In run r28 one of them missed by 3.03 ns on the layout tool's estimate under a poor tree; sign-off's slack check passes them on r33.
      - Sign-off's slack check of the final layout (whole sign-off run).
    * - 30
      - The macros' Liberty charges the same energy on every clock edge, so most of the SRAM saving rests on that view, while a deselected cycle in silicon draws less than a selected one.
      - serious
      - The power tables give the SRAM share apart from the rest, every power figure is marked as an estimate, and the README states the figure without the SRAM term.
-     - Run records r25 and r31, and the power table of release 1.1.
+     - Run records r25 and r29, and the power table of release 1.1 in the README.
    * - 31
      - Respin A1 is built on A0's layout, so the new base needs a new A1. The pilot decode reads antenna 1's stage-17 tag, which a gated delay line holds between writing beats, and spare flops without reset must stay on a free-running clock.
      - serious
