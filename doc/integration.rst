@@ -3,11 +3,11 @@ wimble-chest integration notes
 
 ``wimble_chest`` reaches the chip as one hardened sky130hd block of 3387.44 x
 1700.00 um (5.76 mm2), clocked at 108 MHz (9.259 ns). It holds 13 SRAM macros
-and 106,695 standard cells without fill, decap and taps (82,288 instances came
-from synthesis). Its signals are routed on met1 to met4, and met5 carries only
-the supply straps. Figures on this page are from r22, the layout that the flow
-now builds (``build/r22``), unless they name another run. Figures of the
-metal-only respin are from A1 on r22 (``build/a1_r22``).
+and 109,617 standard cells without fill, decap and taps. Its signals are routed
+on met1 to met4, and met5 carries only the supply straps. Release 1.1 is r33,
+the layout that the flow now builds, and A1 built on it. Its floorplan, pins,
+grid and port budgets are those of r22 (release 1.0), so figures that name r22
+hold for r33 unless r33's own are given.
 
 Views
 -----
@@ -15,9 +15,8 @@ Views
 ``make views`` builds the hand-off of A0 (``views-a0``) and of A1
 (``a1-views``) from the finished layouts and then reads the views back. With
 the defaults it writes ``build/flow/handoff`` and ``build/a1/flow/handoff``,
-and ``FLOW_DIR`` and ``A1_DIR`` select other layouts (``build/r22`` and
-``build/a1_r22`` for this page). The views of both were made and read back
-on r22.
+and ``FLOW_DIR`` and ``A1_DIR`` select other layouts. The views of both
+revisions were made and read back on r22 and on r33.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +160,8 @@ static drop of each rail at the workload's power, with the supply entering at
 the feed pins. It takes the SRAMs' power from the limits (3.0 mW for each
 512x32 macro and 1.5 mW for the decision memory), which makes its result an
 estimate. ``make views`` runs the analysis for each layout and writes
-``ir.txt``, which has not been done for r22 or for A1 on r22.
+``ir.txt``. On r33 and A1 on it the drop is 1.01% on ``vccd1`` and 1.28% on
+``vssd1`` at 191 mW (estimates).
 
 .. note::
 
@@ -171,9 +171,11 @@ estimate. ``make views`` runs the analysis for each layout and writes
 Clock
 -----
 
-``clk`` drives every register, the 78 clock gates and the 18 SRAM clock pins
-in use through the block's tree, which in r22 has 7 to 11 levels and 18,109
-clock pins. The models carry the tree's insertion delay in their arcs, so the
+``clk`` drives every register, the 100 clock gates and, behind 18 of them,
+the 18 SRAM clock pins in use through the block's tree, which in r33 has 1,810
+buffers in up to 13 levels (7 to 11 levels in r22). Each SRAM port's clock
+runs only in the cycles that access the port and the cycle after, so an
+SRAM's clock pin does not toggle in every cycle. The models carry the tree's insertion delay in their arcs, so the
 hold time at an input is large. The chip's tree must therefore reach ``clk``
 earlier than its other registers by about the block's mean arrival. The clock
 tree stage of r22 reported 0.60 ns of skew at the slow corner on estimated
@@ -282,61 +284,69 @@ pass. A1 is built on the finished A0 in four steps:
 #. ``make a1-finish`` patches a copy of the tree, synthesizes it, applies the
    metal-only ECO to A0's layout and finishes A1.
 #. ``make a1-synth-eco`` writes A1's synthesized netlist for sign-off: A0's
-   synthesized netlist with the three registers that the ECO rewired and the
-   60 spares that it wired, carried over from the two routed netlists. A1's
-   cells are A0's, so sign-off compares its routed netlist with this one; the
-   synthesis of the patched RTL in the first step arranges the multipliers
-   otherwise and serves the project's own proof against the patched RTL.
+   synthesized netlist, in which the registers that the patch changes or adds
+   (15 on r33, 12 of them new) take their cones from the synthesis of the
+   patched RTL in the first step. It reads no layout, so sign-off judges the
+   ECO's spares against logic synthesized from the patch. The other registers
+   keep A0's cones, because that synthesis also arranges untouched logic, such
+   as the lanes' multipliers, otherwise.
 #. ``make xor`` writes the XOR report, whose last line must read
    ``XOR: EMPTY``.
 #. ``make views`` makes the views of both layouts, with ``xor.txt`` in A1's.
 
 The ECO's inputs include A0's finished database, so ``make a1-finish`` builds
-A1 again whenever A0 changes.
+A1 again whenever A0 changes. On r33 it again used 60 spares and rerouted 123
+nets with no router or antenna violation.
 
 Checks
 ------
 
-These checks ran on r22 as the committed flow builds it and on A1 built on it
-(``build/a1``, identical to ``build/a1_r22`` to the byte of its DEF).
+These checks ran on r33 as the committed flow builds it and on A1 built on it
+(``build/flow`` and ``build/a1``).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - r22 (A0)
-     - A1 on r22
+     - r33 (A0)
+     - A1 on r33
    * - unrouted nets, placement and macro errors, open supplies (finish stage)
      - none
      - none
    * - router and antenna violations after the ECO
      - none
-     - none, 124 nets rerouted, 60 spares used
-   * - layout tool's own worst slack, slow and fast corners
-     - setup -0.077 ns, hold +0.091 ns
-     - setup -0.078 ns, hold +0.091 ns
+     - none, 123 nets rerouted, 60 spares used
+   * - layout tool's worst slack after the ECO, slow and fast corners
+     - setup +0.05 ns, hold +0.09 ns (on sign-off's extraction)
+     - setup -0.081 ns, hold +0.094 ns on the tool's own extraction, which
+       reads A0 the same (-0.081 ns)
    * - ``make check-floorplan`` and its bad-input case
-     - 21 of 21 pass; the bad copy fails as it must
+     - 21 of 21 pass (54.6% of the rows); the bad copy fails as it must
      - unchanged cells and outline
    * - ``make check-spares``, ``make check-scan-flush``
-     - 2.50% spares, reach met; 16 chains of 1,130 to 1,131 flops flushed
+     - 2.50% spares, reach met; 16 chains of 1,131 to 1,132 flops flushed
      - not run (the chains are A0's)
    * - equivalence with the RTL (and the negative case)
-     - equal; the wrong copy is found
-     - equal to the patched RTL; the wrong copy is found
+     - equal; the copy with ``dec_valid``'s output buffer inverted is
+       found
+     - equal to the patched RTL; the copy with ``dec_valid``'s output buffer
+       inverted is found
    * - layout XOR against A0 (``make xor``, ``make xor-bad``)
      - n/a
-     - empty on 36 layers, same 217,187 instances; a moved cell and an added
+     - empty on 36 layers, same 220,296 instances; a moved cell and an added
        poly shape are found, a met2 wire with a via2 passes
    * - A1 bench (``scripts/a1_bench.sh``)
      - n/a
      - 18 of 18: model tests, case check, 16 bench runs
    * - views and their read-back (``make views``)
-     - every view passes
-     - every view passes
-   * - IR drop at the workload's power (sign-off's analysis in the views)
-     - 1.25% on ``vccd1``, 1.59% on ``vssd1`` at 234 mW (estimates)
-     - 1.25% and 1.59% at 234 mW (estimates)
+     - every view passes; IR drop 1.01% on ``vccd1`` and 1.28% on
+       ``vssd1`` at 191 mW (estimates)
+     - every view passes; IR drop 1.01% and 1.28% (estimates), XOR
+       empty
+
+The tables of release 1.0 (r22) gave the same checks on r22 and A1 on it, all
+passing, with an IR drop of 1.25% on ``vccd1`` and 1.59% on ``vssd1`` at
+234 mW (estimates).
 
 The layout tool's timing reports in the views read about 0.1 ns worse at the
 slow corner than sign-off does on the same layout, so the views check asks
