@@ -1,19 +1,19 @@
 name,figure,value
-wimble_chest-release-1.0,bench_latency_cycles,9
-wimble_chest-release-1.0,bench_symbol_cycles,364
-wimble_chest-release-1.0,cell_area_um2,1.11801e+06
-wimble_chest-release-1.0,core_area_um2,5.7047e+06
-wimble_chest-release-1.0,die_area_um2,5.75865e+06
-wimble_chest-release-1.0,excepted_endpoints,1108
-wimble_chest-release-1.0,exceptions,8
-wimble_chest-release-1.0,hold_slack_ns,0.078392
-wimble_chest-release-1.0,max_delays_ns,49.259
-wimble_chest-release-1.0,period_ns,9.259
-wimble_chest-release-1.0,power_mw,233.808
-wimble_chest-release-1.0,setup_slack_ns,0.016922
-wimble_chest-release-1.0,synth_cells,82275
-wimble_chest-release-1.0,timed_endpoints,74969
-wimble_chest-release-1.0,wire_length_um,4.90402e+06
+wimble_chest,bench_latency_cycles,9
+wimble_chest,bench_symbol_cycles,364
+wimble_chest,cell_area_um2,1.12654e+06
+wimble_chest,core_area_um2,5.7047e+06
+wimble_chest,die_area_um2,5.75865e+06
+wimble_chest,excepted_endpoints,1144
+wimble_chest,exceptions,8
+wimble_chest,hold_slack_ns,0.091394
+wimble_chest,max_delays_ns,49.259
+wimble_chest,period_ns,9.259
+wimble_chest,power_mw,190.558
+wimble_chest,setup_slack_ns,0.050013
+wimble_chest,synth_cells,83201
+wimble_chest,timed_endpoints,75121
+wimble_chest,wire_length_um,5.03542e+06
 wimble_chest-a1-release-1.0,bench_latency_cycles,9
 wimble_chest-a1-release-1.0,bench_symbol_cycles,364
 wimble_chest-a1-release-1.0,cell_area_um2,1.11801e+06
@@ -29,3 +29,18 @@ wimble_chest-a1-release-1.0,setup_slack_ns,0.016611
 wimble_chest-a1-release-1.0,synth_cells,82335
 wimble_chest-a1-release-1.0,timed_endpoints,74995
 wimble_chest-a1-release-1.0,wire_length_um,4.90887e+06
+wimble_chest-release-1.0,bench_latency_cycles,9
+wimble_chest-release-1.0,bench_symbol_cycles,364
+wimble_chest-release-1.0,cell_area_um2,1.11801e+06
+wimble_chest-release-1.0,core_area_um2,5.7047e+06
+wimble_chest-release-1.0,die_area_um2,5.75865e+06
+wimble_chest-release-1.0,excepted_endpoints,1108
+wimble_chest-release-1.0,exceptions,8
+wimble_chest-release-1.0,hold_slack_ns,0.078392
+wimble_chest-release-1.0,max_delays_ns,49.259
+wimble_chest-release-1.0,period_ns,9.259
+wimble_chest-release-1.0,power_mw,233.808
+wimble_chest-release-1.0,setup_slack_ns,0.016922
+wimble_chest-release-1.0,synth_cells,82275
+wimble_chest-release-1.0,timed_endpoints,74969
+wimble_chest-release-1.0,wire_length_um,4.90402e+06
