@@ -103,14 +103,21 @@ caught. Both survivors change no output, by reading the code:
   every cycle instead of only after a read. The previous sample is used only
   at stage 2 of a data beat, whose own read has just set the select.
 
-The clock gates of release 1.1 leave the draw where it was but for one
-mutant. In the run on the gated RTL (``build/so_function`` of run r28) the same
-two survivors stand, and a third sits on the new gate of a smoothing unit's
-delay lines: ``writing0`` stuck at 1 in its enable. That gate then runs in every
-cycle, and the delay lines load words that no later stage reads, because the
-update stage takes writing beats alone, so no output changes. Sign-off's proof
-of it did not finish in its time, so it stays a survivor. Both draws pass the
-bars.
+The whole sign-off run of release 1.1 on r33 caught 29 of the 30 mutants and
+18 of the 20 in control logic, as did the run on the RTL of run r28. Its
+survivors are these:
+
+* 22: a constant bit in the smoothing unit's channel select of the write
+  exponent (``if (mean_channel == 3'(c))``). It was not traced to a proof that
+  no output changes, so it stands as a survivor that the runs do not reach;
+  the bench is locked for release 1.1, so no run was added for it.
+* 93: the store's bank select of the previous sample updating in every cycle,
+  the second case above.
+* 100: ``writing0`` stuck at 1 in the enable of a smoothing unit's new
+  delay-line gate. The gate then runs in every cycle, and the delay lines load
+  words that no later stage reads, because the update stage takes writing
+  beats alone, so no output changes. Sign-off's proof of it did not finish in
+  its time.
 
 The first draw, before the directed cases of the exponent and pilots runs
 existed, left five survivors in arithmetic that no run reached: alignment
