@@ -160,7 +160,8 @@ to fail once on a bad input.
      - a finish report with three unrouted nets
    * - equivalence of the routed netlist with the RTL
      - ``make equiv``
-     - ``make equiv-bad``: one NAND2 turned into a NOR2
+     - ``make equiv-bad``: the buffer that drives ``dec_valid`` turned into an
+       inverter (``scripts/invert_output.py``)
    * - SRAM port clocks: every access gets its edge, and no port clock stops
        with the macro's chip select latched on (``tests/sram_gate_tb.sv``, a
        model of the macro's control latch)
