@@ -107,10 +107,15 @@ The whole sign-off run of release 1.1 on r33 caught 29 of the 30 mutants and
 18 of the 20 in control logic, as did the run on the RTL of run r28. Its
 survivors are these:
 
-* 22: a constant bit in the smoothing unit's channel select of the write
-  exponent (``if (mean_channel == 3'(c))``). It was not traced to a proof that
-  no output changes, so it stands as a survivor that the runs do not reach;
-  the bench is locked for release 1.1, so no run was added for it.
+* 22: bit 2 of the constant default of the write-exponent select in
+  antenna 2's smoothing unit (``if (mean_channel == 3'(c))``) inverted, so
+  that the default becomes 4: the first case above, read again in the RTL of
+  r33. The scheduler marks a beat that names channel 7 as malformed, such a
+  beat neither opens nor continues a symbol and travels as a bubble, so no
+  beat of channel 7 is a writing beat and none reaches the mean stage with
+  ``mean_write`` set; and a word written at
+  channel 7's addresses would not be read, since reads name channels 0 to 6.
+  Sign-off's proof of it did not finish in its time, so it stays a survivor.
 * 93: the store's bank select of the previous sample updating in every cycle,
   the second case above.
 * 100: ``writing0`` stuck at 1 in the enable of a smoothing unit's new
