@@ -60,3 +60,48 @@ skew and a clock slew of 122 ps.
 Power by group (``power_mw`` 190.56, estimates): internal 102.47, switching
 50.36, leakage 0.22; clock 33.30, sequential 63.46, combinational 35.17, macro
 58.63 mW, over the workload's 181,417 ns.
+
+A0 with the release bars on r33
+-------------------------------
+
+``signoff run signoff/wimble_chest.toml -D layout=build/flow -D synthesis=build/synth --release -j 8 --out build/signoff/release_a0``
+started at commit 6779f49 on the layout that ``make flow`` rebuilt there (its
+DEF equal to the byte to the recorded run's), 2,600 s of wall time. Every
+figure equals the recorded run's, and the record check passes its 17 items::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 15 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  coverage     3 of 3 items passed, 22 s
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  grid         7 of 7 items passed, 174 s
+   PASS  antenna      1 of 1 items passed, 192 s
+   PASS  crossings    3 of 3 items passed, 215 s
+   PASS  placement    4 of 4 items passed, 271 s
+   PASS  macros       11 of 11 items passed, 292 s
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  parasitics   3 of 3 items passed, 331 s
+   PASS  electrical   19 of 19 items passed, 346 s
+   PASS  slack        45 of 45 items passed, 374 s
+   PASS  corners      12 of 12 items passed, 389 s
+   PASS  exceptions   3 of 3 items passed, 537 s
+   PASS  constrained  19 of 19 items passed, 538 s
+   PASS  clocks       10 of 10 items passed, 539 s
+   PASS  sdc          20 of 20 items passed, 539 s
+   PASS  gatesim      24 of 24 items passed, 644 s
+   PASS  power        3 of 3 items passed, 752 s
+   PASS  routing      5 of 5 items passed, 908 s
+   PASS  ir           2 of 2 items passed, 960 s
+   PASS  mutants      2 of 2 items passed, 966 s
+   PASS  rtl          7 of 7 items passed, 1116 s
+   PASS  lvs          11 of 11 items passed, 1505 s
+   PASS  drc          3 of 3 items passed, 2599 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=83201 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1265e+06 wire_length_um=5.0354e+06 power_mw=190.56 period_ns=9.259 setup_slack_ns=0.050013 hold_slack_ns=0.091394 timed_endpoints=75121 exceptions=8 excepted_endpoints=1144 max_delays_ns=49.259
+   SIGNOFF PASS wimble_chest: 30 passed; not applicable: frozen, rebuilt, levels, faults
