@@ -246,8 +246,18 @@ Not covered
 * Rounding of old estimates at read exponents above 12 changes no output in
   any run, because such antennas are weak and their share is shifted away.
 * The A1 bench in sign-off holds twelve runs, the most that sign-off takes:
-  the four A1 runs and eight A0 stimuli. ``scripts/a1_bench.sh`` runs all
-  sixteen.
+  the four A1 runs and eight A0 stimuli (workload, training, exponent,
+  protocol, config, reset, pilots and random seed 1). ``scripts/a1_bench.sh``
+  runs all of them at RTL, stalls, fade, back_to_back and random seed 2
+  included. Release 1.1 took exponent and pilots into sign-off's twelve in
+  place of stalls and back_to_back: with those, the whole sign-off run of A1
+  on r33 at commit eeb1504 left mutants 11 (a compare bit of the demapper's
+  threshold) and 27 (a bit of lane 0's pilot product) alive, which A0's
+  exponent and pilots runs catch; with the new twelve, sign-off's mutants check
+  of A1 (``--only bench,mutants``) caught both, and left only the three
+  survivors that A0's draw leaves (section Mutants and coverage). Decoder
+  stalls and back_to_back's changed soft values are therefore not run on A1's
+  netlists at gate level.
 * The A1 power term judges the old estimate, so a subcarrier that falls below
   the floor stays frozen until the next training symbol (run power_floor shows
   it). Its threshold is fixed on ``Q``, so at read exponents of 13 to 15 it

@@ -49,11 +49,11 @@
       "+test=../../build/a1/cases/pilot_set_wins",
       "+test=../../build/a1/cases/workload",
       "+test=../../build/a1/cases/training",
-      "+test=../../build/a1/cases/stalls",
+      "+test=../../build/a1/cases/exponent",
       "+test=../../build/a1/cases/protocol",
       "+test=../../build/a1/cases/config",
       "+test=../../build/a1/cases/reset",
-      "+test=../../build/a1/cases/back_to_back",
+      "+test=../../build/a1/cases/pilots",
       "+test=../../build/a1/cases/random +seed=1"
     ]
   },
