@@ -1,8 +1,10 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off runs of release 1.1. The runs write their
-reports under ``build/signoff/NAME``, and their figures to ``runs/signoff.csv``.
+Short excerpts of the whole sign-off runs of release 1.1, with and without
+the release bars. The runs write their reports under ``build/signoff/NAME``
+(or the folder that ``--out`` names), and their figures to
+``runs/signoff.csv``.
 The times that a run prints for each check are end times counted from the
 start of the run. The excerpts of release 1.0 stand in this file at commit
 51565ad.
@@ -60,6 +62,61 @@ skew and a clock slew of 122 ps.
 Power by group (``power_mw`` 190.56, estimates): internal 102.47, switching
 50.36, leakage 0.22; clock 33.30, sequential 63.46, combinational 35.17, macro
 58.63 mW, over the workload's 181,417 ns.
+
+A1: ``wimble_chest-a1`` on r33
+------------------------------
+
+``make signoff-a1 SIGNOFF_FLAGS="-j 12"`` started at commit bf2a415: A1's own
+checks (``a1-equiv`` EQUIVALENT, ``a1-equiv-bad`` NOT-EQUIVALENT, the layout
+XOR empty, ``xor-bad``, A1's bench 18 of 18), then
+``signoff run signoff/wimble_chest_a1.toml -D a0=build/flow -D a1=build/a1 --record -j 12``,
+2,678 s of wall time to its last check::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 16 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  coverage     3 of 3 items passed, 33 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  structure    6 of 6 items passed, 105 s
+   PASS  macros       11 of 11 items passed, 197 s
+   PASS  antenna      1 of 1 items passed, 199 s
+   PASS  crossings    3 of 3 items passed, 240 s
+   PASS  parasitics   3 of 3 items passed, 247 s
+   PASS  electrical   19 of 19 items passed, 254 s
+   PASS  slack        45 of 45 items passed, 268 s
+   PASS  corners      12 of 12 items passed, 272 s
+   PASS  mutants      2 of 2 items passed, 296 s
+   PASS  placement    4 of 4 items passed, 320 s
+   PASS  equiv        6 of 6 items passed, 381 s
+   PASS  exceptions   3 of 3 items passed, 435 s
+   PASS  clocks       10 of 10 items passed, 436 s
+   PASS  constrained  19 of 19 items passed, 437 s
+   PASS  sdc          20 of 20 items passed, 438 s
+   PASS  gatesim      24 of 24 items passed, 526 s
+   PASS  frozen       9 of 9 items passed, 604 s
+   PASS  power        3 of 3 items passed, 729 s
+   PASS  ir           2 of 2 items passed, 862 s
+   PASS  routing      5 of 5 items passed, 917 s
+   PASS  rtl          7 of 7 items passed, 1306 s
+   PASS  lvs          11 of 11 items passed, 1510 s
+   PASS  drc          3 of 3 items passed, 2678 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=83263 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1265e+06 wire_length_um=5.0404e+06 power_mw=190.6 period_ns=9.259 setup_slack_ns=0.048389 hold_slack_ns=0.091394 timed_endpoints=75147 exceptions=8 excepted_endpoints=1146 max_delays_ns=49.259
+   SIGNOFF PASS wimble_chest-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its mutants check left survivors 23 (the default of the write-exponent select,
+A0's 22), 93 and 100 (section Mutants and coverage of the verification plan).
+The same run at commit eeb1504, with stalls and back_to_back in place of
+exponent and pilots in A1's sign-off bench, gave the same figures and verdict
+but left mutants 11 and 27 alive as well. Sign-off's clocks check gives a mean
+arrival of 4.25 ns at ss, 0.36 ns of skew, 0.22 ns of port skew and a clock
+slew of 122 ps; power by group (estimates): clock 33.30, sequential 63.47,
+combinational 35.20, macro 58.63 mW.
 
 A0 with the release bars on r33
 -------------------------------
