@@ -162,3 +162,47 @@ figure equals the recorded run's, and the record check passes its 17 items::
    PASS  record       17 of 17 items passed, 0 s
    figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=83201 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1265e+06 wire_length_um=5.0354e+06 power_mw=190.56 period_ns=9.259 setup_slack_ns=0.050013 hold_slack_ns=0.091394 timed_endpoints=75121 exceptions=8 excepted_endpoints=1144 max_delays_ns=49.259
    SIGNOFF PASS wimble_chest: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A1 with the release bars on r33
+-------------------------------
+
+``signoff run signoff/wimble_chest_a1.toml -D a0=build/flow -D a1=build/a1 --release -j 12 --out build/signoff/release_a1``
+started at commit bf2a415, 1,985 s of wall time to its last check. Every figure
+equals the recorded run's, and the record check passes its 17 items::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        15 of 15 items passed, 15 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  coverage     3 of 3 items passed, 31 s
+   PASS  grid         7 of 7 items passed, 91 s
+   PASS  structure    6 of 6 items passed, 112 s
+   PASS  antenna      1 of 1 items passed, 190 s
+   PASS  macros       11 of 11 items passed, 201 s
+   PASS  crossings    3 of 3 items passed, 233 s
+   PASS  parasitics   3 of 3 items passed, 242 s
+   PASS  electrical   19 of 19 items passed, 244 s
+   PASS  slack        45 of 45 items passed, 261 s
+   PASS  corners      12 of 12 items passed, 263 s
+   PASS  mutants      2 of 2 items passed, 272 s
+   PASS  placement    4 of 4 items passed, 296 s
+   PASS  equiv        6 of 6 items passed, 331 s
+   PASS  constrained  19 of 19 items passed, 385 s
+   PASS  exceptions   3 of 3 items passed, 385 s
+   PASS  clocks       10 of 10 items passed, 390 s
+   PASS  sdc          20 of 20 items passed, 391 s
+   PASS  gatesim      24 of 24 items passed, 444 s
+   PASS  frozen       9 of 9 items passed, 505 s
+   PASS  power        3 of 3 items passed, 596 s
+   PASS  ir           2 of 2 items passed, 675 s
+   PASS  routing      5 of 5 items passed, 728 s
+   PASS  rtl          7 of 7 items passed, 1067 s
+   PASS  lvs          11 of 11 items passed, 1109 s
+   PASS  drc          3 of 3 items passed, 1985 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=83263 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1265e+06 wire_length_um=5.0404e+06 power_mw=190.6 period_ns=9.259 setup_slack_ns=0.048389 hold_slack_ns=0.091394 timed_endpoints=75147 exceptions=8 excepted_endpoints=1146 max_delays_ns=49.259
+   SIGNOFF PASS wimble_chest-a1: 31 passed; not applicable: rebuilt, levels, faults

@@ -7,80 +7,176 @@ antennas with the previous symbol's channel estimates, and hands six 5-bit soft
 values per subcarrier to the decoder a fixed 9 cycles later. The hard decisions
 are remodulated into a raw estimate per antenna, which is validated against the
 previous symbol and smoothed into the estimate memory. It is one flat sky130hd
-block at 108 MHz with 13 SRAM macros and 82,288 cells from synthesis. A0 is the
+block at 108 MHz with 13 SRAM macros and 83,201 cells from synthesis. A0 is the
 base revision, and A1 is its metal-only respin, which adds a power floor to the
 accept bit and a sticky pilot-failure bit to the status word.
 
-![Layout of r22](doc/layout.png)
+![Layout of r33, release 1.1](doc/layout.png)
 
-**Status: A0 and A1 are signed off.** The whole sign-off runs of A0 on r22
-and of A1 built on it end in SIGNOFF PASS with nothing listed as open, at the
-outline of the requirements (5.76 mm2 against at most 5.77 mm2), and so do
-their runs with the release bars (`signoff run --release`). A1's layout XOR
-against A0 is empty outside the respin's masks, and the project's own proof
-of the routed A1 netlist against the patched RTL passes.
+**Status: release 1.1, A0 and A1 signed off.** Release 1.1 is layout r33,
+which `make flow` builds from the committed files, and A1 built on it by the
+metal-only ECO. The whole sign-off runs of both end in SIGNOFF PASS with
+nothing listed as open, and so do their runs with the release bars
+(`signoff run --release`). On the workload, sign-off's power estimate fell from
+233.81 mW in release 1.0 to 190.56 mW (A0) and 190.60 mW (A1), under the
+199 mW that release 1.1 aimed at. Two figures of release 1.0 were not held,
+though both stay within the specification: the port-register skew (0.22 ns
+against 0.19 ns) and the clock's mean latency (4.25 ns against 3.91 ns). See
+[What is open](#what-is-open).
 
 ## Targets and results
 
-The figures come from r22, the layout that `make flow` builds from the
-committed files at the outline of the requirements, from A1 built on it by
-`make a1-finish`, and from the sign-off runs named in the last column: A0's
-recorded at commit 1bed805 and released at 0c6dc73, A1's recorded at 120fb26
-and released at be56f0e (`runs/signoff_excerpts.rst`). The flow, the ECO and
-A0's sign-off inputs are the same at all of these commits. Every whole
-sign-off run is recorded in `runs/signoff.csv`.
+The figures come from the whole sign-off runs named in the last column and
+kept in `runs/signoff.csv`, with short excerpts in `runs/signoff_excerpts.rst`
+(those of release 1.0 in that file at commit 51565ad):
+
+- 1.0: A0 on r22 recorded at commit 1bed805 and released at 0c6dc73; A1
+  recorded at 120fb26 and released at be56f0e.
+- 1.1: A0 on r33 recorded at commit 635bb42 and released at 6779f49;
+  A1 on r33 recorded at bf2a415 and released at bf2a415.
+
 Figures at the slow corner that touch the SRAMs, and the power and IR figures,
 are estimates, because the macros have typical timing and power views only.
 
-| Target | Specification | A0 (r22) | A1 on r22 | Run |
+| Target | Specification | 1.0: A0 (r22) | 1.0: A1 | 1.1: A0 (r33) | 1.1: A1 | Run |
+|---|---|---|---|---|---|---|
+| Clock | 108 MHz (9.259 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.017 ns | setup +0.017 ns | setup +0.050 ns | setup +0.048 ns | whole sign-off runs |
+| Hold | met at ff, 0.05 ns uncertainty | +0.078 ns | +0.078 ns | +0.091 ns | +0.091 ns | whole sign-off runs |
+| Scan shift mode | 25 MHz | setup +17.26 ns, hold +0.078 ns | setup +17.26 ns, hold +0.078 ns | setup +17.44 ns, hold +0.091 ns | setup +17.44 ns, hold +0.091 ns | whole sign-off runs |
+| Latency | at most 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | bench, workload |
+| Throughput | 364 beats per 864-cycle symbol period | 364 cycles | 364 cycles | 364 cycles | 364 cycles | bench, workload |
+| Die area | at most 5,770,000 um2, about 2:1 | 5,758,648 um2, 3387.44 x 1700.00 um (1.99:1) | the same outline | the same outline | the same outline | sign-off goals |
+| Utilization | 55% at the start of placement | 54.3% | unchanged | 54.6% | unchanged | `make check-floorplan` (55% +- 3 points) |
+| Size | about 84,000 cells | 82,288 synthesized (sign-off counts 82,275) | 82,335 (sign-off's count) | 83,201 (sign-off's count) | 83,263 (sign-off's count) | whole sign-off runs |
+| Port-register skew | within 2% of the period or 300 ps of the mean arrival | 0.19 ns | 0.19 ns | 0.22 ns (not held) | 0.22 ns (not held) | whole sign-off runs |
+| Clock tree at ss | none | mean latency 3.91 ns, skew 0.37 ns | the same | mean latency 4.25 ns (not held), skew 0.36 ns, slew 122 ps | mean latency 4.25 ns (not held), skew 0.36 ns, slew 122 ps | whole sign-off runs |
+| Static IR drop | 3% per rail | 1.59% on the worst rail | 1.59% | 1.28% | 1.28% | whole sign-off runs |
+| Power | 199 mW for release 1.1 (none in the specification) | 233.81 mW on the workload | 233.85 mW | 190.56 mW | 190.60 mW | whole sign-off runs |
+| Routing layers | met1 to met4, met5 for supply only | met1 to met4, no router violation | the same | met1 to met4, no router violation | the same | whole sign-off runs |
+| Antennas | none | none | none | none | none | whole sign-off runs |
+| DRC, LVS | clean | clean | clean | clean | clean | whole sign-off runs |
+| Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 2.50%, reach met; three respin groups | 60 spares used | 2.50%, reach met; three respin groups | 60 spares used | `make check-spares`; A1's ECO |
+| Equivalence | routed netlist equal to the RTL | equal (own proof and sign-off) | equal to the patched RTL (own proof) | equal (own proof and sign-off) | equal to the patched RTL (own proof and sign-off) | `make equiv`, `make a1-equiv`, whole sign-off runs |
+| Metal-only respin | A1 changes only mcon, met1 to met4 and via1 to via3 | | XOR empty on the other layers, 217,187 instances | | XOR empty on the other layers, 220,296 instances | `make xor` |
+| A1 bench | the verification plan's A1 cases, every A0 stimulus on the A1 model | | 16 of 16 runs (12 in sign-off's A1 bench) | | 18 of 18: model tests, case check and 16 bench runs (12 of them in sign-off's A1 bench) | `scripts/a1_bench.sh` |
+| Verdict | SIGNOFF PASS | 29 checks; 30 with the release bars | 30 checks; 31 with the release bars | 29 checks; 30 with the release bars | 30 checks; 31 with the release bars | whole sign-off runs, release runs |
+
+A1's synthesized netlist for sign-off is A0's, with the fan-in cones of the 15
+registers that the respin changes taken from a synthesis of the patched RTL
+(`scripts/a1_synth.py`); the ECO implements those cones with spares on A0's
+routed database.
+
+## Power
+
+Release 1.1 gates the clocks that the power report showed running for
+nothing. Sign-off's power run of r22 (233.81 mW) charged the 13 SRAMs
+52.1 mW of Liberty power on every clock edge of their 18 ports in use,
+whether or not the port was selected, and charged the smoothing units'
+delay lines, which move only on writing beats, every cycle. The changes, each
+named with its reason in its commit and run record:
+
+- a clock gate in front of each SRAM port, enabled by the port's select, with
+  a closing edge after each access so that no port clock stops with the
+  macro's chip select latched on (r25, r28; design review rows 28 to 39);
+- one clock gate for each smoothing unit's delay lines, enabled while a
+  writing beat is in them (r26, r31);
+- clkbuf_8 in place of clkbuf_16 at the clock tree's leaves (r29);
+- the ECO keeps the reset network as routed, and keeps the slew margin on
+  loads in both rounds (r32, r33).
+
+Gates on every stage of the lanes (r27) took power down to 184.22 mW but
+grew the tree to 2,036 buffers, overflowed the placement's global route by
+12,070 tracks and missed timing by 1.04 ns after the ECO; they were dropped.
+A clock trunk planned from the floorplan was not tried. `runs/power_1_1.rst`
+gives the table by group, by unit and cell kind, and the clock tree of each run.
+
+| Group (sign-off, estimates) | 1.0: A0 r22 (mW) | 1.1: A0 r33 (mW) |
+|---|---|---|
+| macro (Liberty, plus the locked 37.5 mW) | 89.65 | 58.63 |
+| sequential | 73.97 | 63.46 |
+| clock | 35.53 | 33.30 |
+| combinational | 34.66 | 35.17 |
+| total `power_mw` | 233.81 | 190.56 |
+
+The SRAMs' share rests on their typical Liberty views, which charge each port
+on every clock edge: with the macro group at r22's figure, r33 would read
+about 222 mW. The workload is the locked one, over its whole 181,417 ns.
+
+## Releases
+
+| Release | Commit | A0 | A1 | How to build |
 |---|---|---|---|---|
-| Clock | 108 MHz (9.259 ns) at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.017 ns at ss | setup +0.017 ns at ss | whole sign-off runs |
-| Hold | met at ff, 0.05 ns uncertainty | +0.078 ns at ff | +0.078 ns at ff | whole sign-off runs |
-| Scan shift mode | 25 MHz | setup +17.26 ns at ss, hold +0.078 ns at ff | setup +17.26 ns at ss, hold +0.078 ns at ff | whole sign-off runs |
-| Latency | at most 10 cycles | 9 cycles | 9 cycles | bench, workload |
-| Throughput | 364 beats per 864-cycle symbol period | 364 cycles per period | 364 cycles per period | bench, workload |
-| Die area | at most 5,770,000 um2, about 2:1 | 5,758,648 um2, 3387.44 x 1700.00 um (1.99:1) | the same cells and outline | r22, sign-off goals |
-| Utilization | 55% at the start of placement | 54.3% (own check: 55% +- 3 points) | unchanged | r22, `make check-floorplan` |
-| Size | about 84,000 cells | 82,288 synthesized | 82,348: A0's synthesized netlist and the 60 spares that the ECO wired | r22, `make a1-synth-eco` |
-| Port-register skew | within 2% of the period or 300 ps of the mean arrival | 0.19 ns; clock latency 3.91 ns, skew 0.37 ns at ss | 0.19 ns; clock latency 3.91 ns, skew 0.37 ns at ss | whole sign-off runs |
-| Static IR drop | 3% per rail | 1.59% on the worst rail (estimate) | 1.59% on the worst rail (estimate) | whole sign-off runs |
-| Power | none | 234 mW on the workload (estimate) | 234 mW on the workload (estimate) | whole sign-off runs |
-| Routing layers | met1 to met4, met5 for supply only | met1 to met4, no router violation | met1 to met4, no router violation | whole sign-off runs |
-| Antennas | none | none | none | whole sign-off runs |
-| Verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with the release bars 30 | SIGNOFF PASS, 30 checks; with the release bars 31 | whole sign-off runs, release runs |
-| DRC, LVS | clean | clean | clean | whole sign-off runs |
-| Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 2.50%, reach met; three respin groups | 60 spares used | r22, `make check-spares`; A1 ECO |
-| Equivalence | routed netlist equal to the RTL | equal (own proof and sign-off) | equal to the patched RTL (own proof), and to A0's synthesized netlist with the ECO (sign-off) | `make equiv`, `make a1-equiv`, whole sign-off runs |
-| Metal-only respin | A1 changes only mcon, met1 to met4 and via1 to via3 | | XOR empty on the 36 other layers, same 217,187 instances | `make a1-synth-eco` | A1's synthesized netlist for sign-off: A0's, with the ECO's rewired registers and wired spares carried over from the routed netlists |
-| `make xor` |
-| A1 bench | the verification plan's A1 cases, every A0 stimulus on the A1 model | | 16 of 16 runs pass (12 in sign-off's bench) | `scripts/a1_bench.sh` |
+| 1.0 | 51565ad | r22, 233.81 mW | on r22, 233.85 mW | `git checkout 51565ad`, install pytest (that commit's README does not name it; A1's bench needs it), then `make signoff` and `make release` as that commit's README says |
+| 1.1 | the commit that adds release 1.1's release runs below to this README | r33, 190.56 mW | on r33, 190.60 mW | `make signoff`, then `make release` |
 
-## Release 1.0
+Each release is named by its commit; no tag is part of what lands on the main
+branch. `runs/signoff.csv` keeps release 1.0's rows under the names
+`wimble_chest-release-1.0` and `wimble_chest-a1-release-1.0`.
 
-Release 1.0 is the commit tagged `v1.0`, which adds the two release runs
-below to this README. It carries A0 and A1, both signed off at the outline of the requirements with the figures above,
-and both passing `signoff run --release` (`make release`) with no item open:
+Release 1.1's runs with the release bars:
 
 | Level | Release run | Verdict |
 |---|---|---|
-| A0, `signoff/wimble_chest.toml` | on r22, commit 0c6dc73, 4,630 s | SIGNOFF PASS, 30 checks, record within its bounds |
-| A1, `signoff/wimble_chest_a1.toml` | on A1 built on r22, commit be56f0e, 4,920 s | SIGNOFF PASS, 31 checks, record within its bounds |
+| A0, `signoff/wimble_chest.toml` | on r33, commit 6779f49, 2,600 s of wall time | SIGNOFF PASS, 30 checks, every figure equal to the record |
+| A1, `signoff/wimble_chest_a1.toml` | on A1 built on r33, commit bf2a415, 1,989 s of wall time | SIGNOFF PASS, 31 checks, every figure equal to the record |
 
-An earlier commit carried the tag while A1's sign-off equivalence was still
-open and no release run had been made; the tag was moved to this commit once
-both release runs passed.
+Besides power, release 1.1 fixes these points of release 1.0:
+
+- The SRAMs' read-data pins get the diffusion area of their output drivers,
+  derived from the kit's transistor netlists (`scripts/sram_gate_area.py`,
+  run r23), so the router adds no antenna diode to those nets.
+- A1's synthesized netlist no longer takes the ECO's logic from the routed
+  netlists (see above).
+- The ECO times the layout on OpenROAD's extraction with the sign-off
+  extraction rules, and reads the constraints after the parasitics; its slack
+  was then within 1 ps of sign-off's on r22 (run r24).
+- `make check-packages` names every missing package and command before a long
+  run starts; `make signoff`, `make release` and `make views` run it first.
+
+## What is open
+
+- Port-register skew 0.22 ns and the clock's mean latency 4.25 ns at ss,
+  against 0.19 ns and 3.91 ns in release 1.0. With the SRAM port gates and
+  the delay-line gates the tree grew from 1,060 buffers in 11 levels to 1,810
+  in 13; which branches set its late end was not traced. Both figures stay
+  within the specification's bounds. A trunk planned from the floorplan, which
+  might bring them back, was not tried.
+- Three mutants of sign-off's draw survive: 22, 93 and 100 in A0's, and the
+  same three in A1's (numbered 23, 93 and 100), within its bars. Each was read
+  in the RTL as changing no output, but sign-off's proofs of them did not
+  finish in their time; the verification plan, section Mutants and coverage,
+  gives the reasoning. The bench is locked for release 1.1, so no run was
+  added.
+- Sign-off's A1 bench takes twelve runs at most. Release 1.1 put exponent and
+  pilots among them in place of stalls and back_to_back, so decoder stalls and
+  back_to_back's changed soft values run on A1 at RTL only
+  (`scripts/a1_bench.sh`), not on its netlists.
+- The A1 ECO and the hand-off views still time on the layout tool's own
+  extraction; only the A0 ECO rests on the sign-off extraction rules.
 
 ## Building
 
-The project needs the installed sky130 PDK, the open tools (Yosys, OpenROAD,
-KLayout, Verilator, Magic, Netgen) and the team's synthesis, layout,
-simulation and equivalence tools, which `tools/` names and describes. The
+The project needs the installed sky130 PDK with its SRAM macros, the open
+tools (Yosys, OpenROAD, KLayout, Verilator, Magic, Netgen, GNU patch) and the
+team's synthesis, layout, simulation and equivalence tools, which `tools/`
+names and describes, with their versions and the step that each runs. The
 sign-off command `signoff` must be installed too; it is the project's
-sign-off.
+sign-off. Python packages:
+
+| Package | For | Python |
+|---|---|---|
+| pytest | the model's tests, and the A1 bench's model step | `python3` |
+| numpy | spare coverage | `python3` |
+| klayout | GDS merge, views, layout XOR | the Python that `PYTHON_EXE` names |
+
+`make check-packages` lists every package and command that is missing and
+fails; `make signoff`, `make release` and `make views` run it before anything
+else. Make `build/` a link to a folder outside the checkout, if you like, so
+that a clean clone starts with it empty.
 
 | Command | Does |
 |---|---|
-| `make ci` | every check of a landing: model tests, bench, A1 bench, reset check, function sign-off with mutants and coverage, the flow at full size, A1's ECO and equivalence, the layout XOR, flow gate, floorplan check, early sign-off, sign-off's slack and electrical groups, spare coverage, scan flush, equivalence |
+| `make ci` | every check of a landing: model tests, bench, A1 bench, reset check, SRAM port-gate check and its bad input, function sign-off with mutants and coverage, the flow at full size, A1's ECO and equivalence, the layout XOR, flow gate, floorplan check, early sign-off, sign-off's slack and electrical groups, spare coverage, scan flush, equivalence |
 | `make bench` | the testbench, twelve runs |
 | `make flow` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, two ECO rounds and GDS under `build/flow` |
 | `make a1-finish` | respin A1: the patched tree, its synthesis, the metal-only ECO on A0's routed database, and its GDS under `build/a1` |
@@ -89,11 +185,7 @@ sign-off.
 | `make signoff` | the own checks and the whole sign-off run of A0, then those of A1, each run recorded in `runs/signoff.csv` |
 | `make release` | both sign-off runs with the release bars, after `make signoff` |
 
-The test command of this repository is `make ci`. On a clean clone of commit
-fbf214e with an empty home folder, `.ci/run` passed 16 of 16 steps in 1,298 s
-of wall time, and rebuilt r22's DEF, A1's DEF and A1's sign-off netlist equal
-to the byte to the ones that the sign-off runs read (the netlist apart from
-its first line, which names its input paths).
+The test command of this repository is `make ci`. On a clean clone of commit b47d271 with an empty home folder, `.ci/run` passed 18 of 18 steps in 1,469 s of wall time (beside a sign-off run on the same machine), and rebuilt r33's DEF and A1's DEF equal to the byte to those that the sign-off runs read. The later commits change A1's sign-off bench and documents only, which no CI step reads.
 
 ## Contents
 
@@ -102,11 +194,11 @@ its first line, which names its input paths).
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and its tests |
-| `tb/`, `tests/` | testbench, stimulus generator and generated cases (A1's in `tests/cases/a1`) |
+| `tb/`, `tests/` | testbench, stimulus generator and generated cases (A1's in `tests/cases/a1`), the SRAM port-gate bench |
 | `eco/` | respin A1: the RTL, model and case changes as patches, and its design file |
 | `constraints/` | SDC by mode |
 | `flow/` | layout stages and A1's ECO |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of A0 and A1 and the locked limits; open items go in `signoff/pending`, which release 1.0 does not have |
-| `runs/` | table of runs, their records, sign-off excerpts and figures |
+| `signoff/` | sign-off configurations of A0 and A1 and the locked limits; open items would go in `signoff/pending`, which release 1.1 does not have |
+| `runs/` | table of runs, their records, the power tables of release 1.1, sign-off excerpts and figures |
 | `scripts/` | own checks, the layout XOR and continuous integration |
