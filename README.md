@@ -107,7 +107,7 @@ about 222 mW. The workload is the locked one, over its whole 181,417 ns.
 | Release | Commit | A0 | A1 | How to build |
 |---|---|---|---|---|
 | 1.0 | 51565ad | r22, 233.81 mW | on r22, 233.85 mW | `git checkout 51565ad`, install pytest (that commit's README does not name it; A1's bench needs it), then `make signoff` and `make release` as that commit's README says |
-| 1.1 | the commit that adds release 1.1's release runs below to this README | r33, 190.56 mW | on r33, 190.60 mW | `make signoff`, then `make release` |
+| 1.1 | 91b2522 | r33, 190.56 mW | on r33, 190.60 mW | `make signoff`, then `make release` |
 
 Each release is named by its commit; no tag is part of what lands on the main
 branch. `runs/signoff.csv` keeps release 1.0's rows under the names
