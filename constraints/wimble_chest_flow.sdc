@@ -1,7 +1,11 @@
 # Constraints of the layout flow: core_clk, with scan_en and test_mode left free
 
 # core_clk
-create_clock -name core_clk -period 9.259 [get_ports clk]
+# The specification's 108 MHz, unless the grade's constraints set the period first.
+if {![info exists core_clk_period]} {
+  set core_clk_period 9.259
+}
+create_clock -name core_clk -period $core_clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -41,6 +45,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # reset
 # rst_n is asserted asynchronously and released through u_reset_sync, so it has no input delay.
 # Its wire to the synchronizer (and, in test mode, to every reset pin) is bounded to one period.
-set_max_delay 9.259 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports rst_n]
 # The asynchronous assertion has no hold relation to core_clk.
 set_false_path -hold -from [get_ports rst_n]
