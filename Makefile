@@ -308,6 +308,16 @@ equiv-bad: $(EQUIV_DIR)/in/stages/hints.lec $(EQUIV_DIR)/in/ref.v $(FLOW_DIR)/fi
 	$(call equivalence_verdict,$(EQUIV_DIR)/final_bad.log); \
 	test $$status -eq $(equivalence_differs)
 
+# clock tree figures at ss: on the layout tool's extraction, or on sign-off's where
+# TREE_SPEF names its slow-corner SPEF
+TREE_SDC ?= constraints/wimble_chest_func.sdc
+TREE_SPEF ?=
+.PHONY: clock-tree
+clock-tree: $(FLOW_DIR)/finish.odb
+	TREE_DEF=$(FLOW_DIR)/final.def TREE_SPEF=$(TREE_SPEF) TREE_SDC=$(TREE_SDC) TREE_REPORT=$(FLOW_DIR)/clock_tree.rpt \
+	  $(call layout,scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree.log)
+	head -n 40 $(FLOW_DIR)/clock_tree.rpt
+
 # small picture for the README, from the finished layout
 picture: $(FLOW_DIR)/finish.odb
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
