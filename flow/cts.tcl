@@ -10,8 +10,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_placement_padding -masters $spare_tie -left 1 -right 1
 
 # tree
+# With a planned trunk, the tree builder builds below its taps and behind every clock gate.
 hook cts
-clock_tree_synthesis {*}$cts_arguments
+if {$clock_trunk} {
+  source flow/clock_trunk.tcl
+  set gated_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+  }
+  clock_tree_synthesis {*}$cts_arguments -clk_nets [concat [lmap net [concat $tap_nets $gate_tap_nets] { $net getName }] $gated_nets]
+  if {$tap_pads} {
+    source flow/clock_balance.tcl
+  }
+  set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+} else {
+  clock_tree_synthesis {*}$cts_arguments
+}
 set_propagated_clock [all_clocks]
 
 # Port budgets follow the tree's mean arrival, so the constraints are read again once it is built.
@@ -27,6 +43,7 @@ detailed_placement
 check_placement
 
 write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
 
 # reports
 set report $build_dir/cts.rpt

@@ -29,6 +29,9 @@ set sdc_file constraints/wimble_chest_flow.sdc
 set layout_sdc constraints/wimble_chest_layout.sdc
 set top wimble_chest
 set threads 8
+# Synthesis and the layout's repairs work at these efforts.
+set synthesis_effort medium
+set layout_effort normal
 
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 # Every npc.2 marker of the first whole sign-off run lay at an and2_0 beside its neighbour, so
@@ -186,6 +189,23 @@ set cts_arguments {
   -sink_clustering_max_diameter 200
   -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8
 }
+# clock trunk
+# A trunk planned from the floorplan (integration notes, Clock tree planned for the 120 MHz
+# grade) missed its aims in r35 to r37, so the builder's own tree stays and clock_trunk is off.
+set clock_trunk 0
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_tap_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_spacing 500.0
+set column_nodes 1
+set centre_pads 8
+set pad_tolerance 0.05
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set gate_tap_cell sky130_fd_sc_hd__clkbuf_8
+set gate_copy_minimum 16
+set pad_cell sky130_fd_sc_hd__clkbuf_4
+set tap_pads 0
+# bound on the builder's skew
+set tree_skew 0.25
 set hold_margin 0.1
 set setup_margin 0.0
 
