@@ -46,9 +46,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # The inner stages guide eqcheck and leave the netlist as it is.
 if {[info exists option(STAGES)]} {
-  synthesize -stages $option(STAGES)
+  synthesize -effort $synthesis_effort -stages $option(STAGES)
 } else {
-  synthesize
+  synthesize -effort $synthesis_effort
 }
 report_results
 report_cell_usage
