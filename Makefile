@@ -318,6 +318,12 @@ clock-tree: $(FLOW_DIR)/finish.odb
 	  $(call layout,scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree.log)
 	head -n 40 $(FLOW_DIR)/clock_tree.rpt
 
+# picture of the tree's top levels, from the tree stage's DEF
+TREE_LEVELS ?= 6
+.PHONY: tree-picture
+tree-picture: $(FLOW_DIR)/cts.odb
+	$(PYTHON_EXE) scripts/tree_picture.py --def $(FLOW_DIR)/cts.def --png $(FLOW_DIR)/clock_tree.png --levels $(TREE_LEVELS)
+
 # small picture for the README, from the finished layout
 picture: $(FLOW_DIR)/finish.odb
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
