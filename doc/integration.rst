@@ -183,6 +183,60 @@ wires, and sign-off's restricted run (``build/signoff/r22``) read 0.37 ns over
 the whole tree. The skew among the 926 registers at the ports is in the checks
 below.
 
+Clock tree planned for the 120 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 120 MHz grade (``wimble_chest_120``, 8.333 ns) is meant to use the same
+layout as the 108 MHz part, with a tree planned from the floorplan in place of
+the builder's own. ``flow/clock_trunk.tcl`` builds the trunk when the setting
+``clock_trunk`` is on, and ``flow/clock_balance.tcl`` pads its taps. The
+release layout r33 does not use it. We planned the tree as follows.
+
+* The root is a ``clkbuf_16`` 10 um inside the ``clk`` pin on the south edge.
+* The spine runs up the centre column to the split midway between the two
+  bands (y = 877 um). From the split one rib runs to the centre line of each
+  band (y = 565 um in band 2, 1189 um in band 1) and then east and west as a
+  binary tree: to the lane gaps (x = 733 and 2654 um), to the columns'
+  centres and to taps at each column's quarter points. That gives 16 band
+  taps and four centre taps (south, band 2, middle and band 1). The centre
+  taps hang on chains of pads beside the split, one pad more at a time until
+  their inputs are no earlier than the band taps' mean.
+* Trunk, taps and pads are ``clkbuf_16``, at most 500 um apart. The trunk's
+  nets carry the rule ``clock_trunk``, 0.6 um wide with 0.6 um spacing on
+  met3 and met4, which halves their resistance and coupling.
+* Each register joins the nearest tap of its band, or the nearest centre tap
+  in the centre column. Below each tap the builder makes clusters of 40 sinks
+  within 200 um behind ``clkbuf_8`` cells, two levels for the 55 to 800 sinks
+  that a tap carries.
+* The 100 clock gates drive 10,175 of the 18,109 registers and all 18 SRAM
+  clock pins. Beside each tap a ``clkbuf_8`` gate tap on the same net feeds
+  only the gates of that tap's area, so that gates load neither the trunk nor
+  the taps' trees. Each gate takes ``sdlclkp_4`` and stands at the centre of
+  its registers, so that its own tree is about as deep as a tap's. The gating
+  check then loses only the gate's own tree, where r33 loses about 2.2 ns at
+  the delay-line gates, whose clock arrives at 2.3 to 2.4 ns and their
+  registers' at about 4.5 ns.
+* We expected eight trunk stages of about 0.25 ns and two levels below each
+  tap, for a mean latency of about 2.9 ns at ss and a skew within 0.2 ns.
+
+The tree of r33 gave the plan its starting point. On sign-off's extraction
+its registers and SRAM clock pins see 4.34 to 4.72 ns (mean 4.47 ns) in 9 to
+13 levels, through 1,810 buffers. The upper tree fans out by only 1.5 to 3 a
+level, and its first four levels take 1.4 to 1.6 ns to bring the clock from
+the pin to the bands. The builder balances each gate by taking its clock from
+high up the tree (2.3 to 2.4 ns at the delay-line gates). The latest 1% of
+sinks are all delay-line registers of antenna 0 in band 2, behind a gate that
+stands in band 1 with most of its 1,118 registers, so the clock climbs
+1,037 um to the gate and comes back 1,813 um.
+
+The plan missed its aims in three attempts (runs r35 to r37, on r34's
+placement), and the builder's own tree stays. The trunk alone took 2.4 to
+3.0 ns to the taps on estimated wires, about 0.45 ns a stage, against the
+0.25 ns planned. The builder balances no listed tree against another, so the
+gated trees, one gate deeper than the taps' own, ended up to 1.6 ns apart
+from them, and the pads that even them out cost as much latency as the trunk
+saved. ``runs/r35_clock_trunk.rst`` gives the figures and what limits them.
+
 Port budgets
 ------------
 
@@ -224,6 +278,7 @@ it toggles in functional operation too, although the RTL ties it low.
 Mode        ``scan_en``  ``test_mode``  Clock
 ==========  ===========  =============  ========================
 functional  0            0              ``core_clk``, 9.259 ns
+functional  0            0              ``core_clk``, 8.333 ns (120 MHz grade)
 scan shift  1            1              ``scan_clk``, 40 ns
 ==========  ===========  =============  ========================
 

@@ -385,3 +385,58 @@ on estimated wires, and the tree's buffers and levels.
      - 0
      - n/a
      - the layout of release 1.1; sign-off figures in signoff.csv
+   * - r34
+     - the 120 MHz grade's constraints, ``runs/r34_settings.tcl``
+     - ECO
+     - -0.79 (8.333 ns, own timing of the ECO result)
+     - -411
+     - 0.00
+     - 5.07 to 5.68 at the tree stage, 1,872 buffers, 10 to 14 levels
+     - n/a
+     - n/a
+     - 4,482,728 synthesized
+     - the floorplan of release 1.1 misses 120 MHz by about 0.8 ns; a run at high effort missed by 0.87
+   * - r35
+     - r34's placement, trunk as planned, ``runs/r35_settings.tcl``
+     - clock tree
+     - -1.41 (8.333 ns)
+     - -725
+     - n/a
+     - 4.52 to 7.05, 2,886 buffers, 11 to 19 levels
+     - n/a
+     - n/a
+     - n/a
+     - planned trunk; gated trees 1.5 ns behind the taps'
+   * - r36
+     - r35 with runs of 1,000 um, ``runs/r36_settings.tcl``
+     - clock tree
+     - -1.60 (8.333 ns)
+     - -931
+     - n/a
+     - 4.11 to 6.31, 2,847 buffers, 8 to 17 levels
+     - n/a
+     - n/a
+     - n/a
+     - shorter trunk; same gated-tree gap
+   * - r37
+     - r36 with gate copies and tap pads, ``runs/r37_settings.tcl``
+     - clock tree
+     - -1.29 (8.333 ns)
+     - -661
+     - n/a
+     - 4.23 to 5.86, 2,173 buffers, 8 to 16 levels
+     - n/a
+     - n/a
+     - n/a
+     - best trunk; skew 1.62 ns against the builder's 0.61; the builder's tree is kept
+   * - r38
+     - r34 with an uncommitted change of the output queue's RTL and placement
+     - placement to global route
+     - -0.11 to -2.29 at placement (8.333 ns)
+     - n/a
+     - n/a
+     - n/a
+     - 18,332 at placement (run c); global route failed in runs b and c
+     - n/a
+     - n/a
+     - ``dec_ready`` met at placement, but the outer columns' bands fill to 94 to 96%
