@@ -188,6 +188,12 @@ signoff-early: $(FLOW_DIR)/place.odb
 signoff-slack: $(FLOW_DIR)/finish.odb
 	$(SIGNOFF) --only slack,electrical -j 8 --out build/signoff/slack
 
+# the 120 MHz grade on the same layout
+SIGNOFF_120 := signoff run signoff/wimble_chest_120.toml -D layout=$(FLOW_DIR) -D synthesis=$(SYNTH_DIR)
+.PHONY: signoff-slack-120
+signoff-slack-120: $(FLOW_DIR)/finish.odb
+	$(SIGNOFF_120) --only slack,electrical -j 8 --out build/signoff/slack_120
+
 # Sign-off of A0 and of respin A1: the own checks of each layout, then one whole sign-off run
 # at a time, each recording its figures in runs/signoff.csv.
 # SIGNOFF_FLAGS adds options to both runs, such as -j 12.

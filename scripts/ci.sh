@@ -53,7 +53,7 @@ function_steps() {
 layout_steps() {
   step flow "" make finish || return 0
   step flow_gate "" python3 scripts/flow_gate.py build/flow
-  step signoff_slack "" make signoff-slack &
+  { step signoff_slack "" make signoff-slack; step signoff_slack_120 "" make signoff-slack-120; } &
   step respin_a1 "" make a1-finish a1-synth-eco a1-equiv xor &
   step signoff_early "" make signoff-early
   step floorplan "" make check-floorplan
@@ -70,7 +70,7 @@ layout_steps
 wait
 
 order="model cases bench reset_xcheck sram_gates sram_gates_bad a1_bench signoff_function flow flow_gate signoff_early
-  floorplan floorplan_bad signoff_slack spare_coverage scan_flush equivalence respin_a1"
+  floorplan floorplan_bad signoff_slack signoff_slack_120 spare_coverage scan_flush equivalence respin_a1"
 passed=0
 failed=0
 listed=0

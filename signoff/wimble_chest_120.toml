@@ -11,6 +11,10 @@ synth = "$synthesis/wimble_chest.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The workload runs at the grade's period, so that its power is that of 120 MHz.
+[power]
+workload = "test=workload +period_ns=8.333"
+
 # The layout reads run-time copies of the SRAM LEFs that give each input pin the
 # gate area it drives and each output pin the diffusion behind it, both traced in the
 # kit's transistor netlist.

@@ -23,6 +23,10 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 layers = ["met5", "via4"]
 reason = "respin A1 changes only the mcon, met1 to met4 and via1 to via3 masks: it rewires spare cells and A0 registers that A0 already places, so met5, via4 and every cell stay as A0 left them; each new mcon via carries an li1 pad inside a cell's li1 pin, so li1 is judged on the masks by the project's layout XOR instead"
 
+# The workload runs at the grade's period, so that its power is that of 120 MHz.
+[power]
+workload = "test=../../build/a1/cases/workload +period_ns=8.333"
+
 # The layout reads run-time copies of the SRAM LEFs that give each input pin the
 # gate area it drives and each output pin the diffusion behind it, both traced in the
 # kit's transistor netlist.
