@@ -206,3 +206,60 @@ equals the recorded run's, and the record check passes its 17 items::
    PASS  record       17 of 17 items passed, 0 s
    figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=83263 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1265e+06 wire_length_um=5.0404e+06 power_mw=190.6 period_ns=9.259 setup_slack_ns=0.048389 hold_slack_ns=0.091394 timed_endpoints=75147 exceptions=8 excepted_endpoints=1146 max_delays_ns=49.259
    SIGNOFF PASS wimble_chest-a1: 31 passed; not applicable: rebuilt, levels, faults
+
+The 120 MHz grade on r33
+------------------------
+
+``signoff run signoff/wimble_chest_120.toml -D layout=build/flow -D synthesis=build/synth -j 8 --out build/signoff/r33_120``
+started at commit 730a5d8, before the grade's workload was given its period, 2,019 s of wall
+time to its last check::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 15 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  coverage     3 of 3 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 51 s
+   PASS  structure    6 of 6 items passed, 65 s
+   PASS  antenna      1 of 1 items passed, 121 s
+   PASS  placement    4 of 4 items passed, 184 s
+   PASS  macros       11 of 11 items passed, 184 s
+   PASS  equiv        6 of 6 items passed, 204 s
+   PASS  crossings    3 of 3 items passed, 205 s
+   PASS  parasitics   3 of 3 items passed, 225 s
+   PASS  electrical   19 of 19 items passed, 235 s
+   FAIL  slack        43 of 45 items passed, 243 s
+           fail setup/func/ss_100C_1v60: -0.87599 ns (at least 0), u_scheduler.tag_fields[58]$_DFF_P_/Q to gen_antenna[3].u_smooth.u_delay_gate.u_cell/GATE; 2622 of 36934 endpoints miss, by 865.8 ns in all
+           fail output_setup/func/ss_100C_1v60: -0.47822 ns (at least 0), u_out_queue.head[14]$_DFFE_PP0P_/Q to dec_soft[4]; 10 of 58 endpoints miss, by 1.792 ns in all
+   PASS  corners      12 of 12 items passed, 246 s
+   PASS  exceptions   3 of 3 items passed, 433 s
+   PASS  constrained  19 of 19 items passed, 434 s
+   PASS  clocks       10 of 10 items passed, 435 s
+   PASS  sdc          20 of 20 items passed, 438 s
+   PASS  gatesim      24 of 24 items passed, 483 s
+   ERROR ir           0 of 1 items passed, 534 s
+           error run: the workload's power is not known (period/clk: the workload test=workload runs clk at 9.26 ns, and the mode func signs it off at 8.333 ns; pass the bench that period in power.workload)
+   FAIL  power        2 of 3 items passed, 534 s
+           fail period/clk: the workload test=workload runs clk at 9.26 ns, and the mode func signs it off at 8.333 ns; pass the bench that period in power.workload
+   PASS  routing      5 of 5 items passed, 666 s
+   PASS  mutants      2 of 2 items passed, 721 s
+   PASS  rtl          7 of 7 items passed, 975 s
+   PASS  lvs          11 of 11 items passed, 1137 s
+   PASS  drc          3 of 3 items passed, 2019 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for wimble_chest_120: run once with --record, and commit it
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=83201 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1265e+06 wire_length_um=5.0354e+06 period_ns=8.333 setup_slack_ns=-0.87599 hold_slack_ns=0.091394 timed_endpoints=75121 exceptions=8 excepted_endpoints=1144 max_delays_ns=48.333
+   SIGNOFF FAIL wimble_chest_120 (not signed off): 26 passed; failed: power, ir, slack, record; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/wimble_chest_120.toml -D layout=build/flow -D synthesis=build/synth --only power,ir -j 8 --out build/signoff/r33_120_power``
+with the workload at 8.333 ns, 365 s of wall time::
+
+   PASS  power        3 of 3 items passed, 267 s
+   PASS  ir           2 of 2 items passed, 365 s
+   figures: power_mw=207.54
+   SIGNOFF PARTIAL wimble_chest_120 (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record

@@ -24,6 +24,15 @@ though both stay within the specification: the port-register skew (0.22 ns
 against 0.19 ns) and the clock's mean latency (4.25 ns against 3.91 ns). See
 [What is open](#what-is-open).
 
+**The 120 MHz speed grade of release 1.2 is not signed off.** Its levels
+`wimble_chest_120` and `wimble_chest_120-a1` hold the same block to the locked
+limits of the grade, `core_clk` at 8.333 ns, on the same layout. On r33,
+sign-off's whole run of `wimble_chest_120` misses setup at ss by 0.876 ns
+(2,622 endpoints) and passes every other check that it could run. A layout
+that closes at 8.333 ns was not reached: the flow at the grade's period
+missed by about 0.8 ns, and a clock trunk planned from the floorplan missed
+its aims in three attempts. See [The 120 MHz grade](#the-120-mhz-grade).
+
 ## Targets and results
 
 The figures come from the whole sign-off runs named in the last column and
@@ -102,6 +111,52 @@ The SRAMs' share rests on their typical Liberty views, which charge each port
 on every clock edge: with the macro group at r22's figure, r33 would read
 about 222 mW. The workload is the locked one, over its whole 181,417 ns.
 
+## The 120 MHz grade
+
+Release 1.2 is to add a 120 MHz grade on the same layout and A1 on it, both
+signing off at 8.333 ns and at the specification's 108 MHz. Its constraints
+are `constraints/wimble_chest_func_120.sdc` for sign-off and
+`constraints/wimble_chest_layout_120.sdc` for the layout, which set the period
+ahead of the common constraints; the 108 MHz levels keep 9.259 ns. Its power
+workload runs the bench at 8.333 ns (`+period_ns=8.333`).
+
+| Target at 8.333 ns | Release 1.2 aim | r33 | Run |
+|---|---|---|---|
+| Setup at ss | met | -0.876 ns, 2,622 of 36,934 endpoints; outputs -0.478 ns | sign-off's whole run of `wimble_chest_120` on r33 |
+| Hold at ff | met | +0.091 ns | the same run |
+| Other checks | pass | DRC, LVS, antennas, equivalence, bench, mutants, crossings, routing and the rest pass | the same run |
+| Power on the workload, IR drop | at most 217 mW, 3% | 207.54 mW (estimate), 1.41% on `vssd1` | sign-off's power and IR groups of `wimble_chest_120` on r33, workload at 8.333 ns |
+| Mean clock latency, skew at ss | at most 3.5 ns, 0.20 ns | 4.47 ns, 0.38 ns (sign-off's extraction) | `make clock-tree` with r33's sign-off SPEF |
+
+What stands in the way, from runs r34 to r38 (`runs/`):
+
+- The flow at 8.333 ns (r34) ends 0.79 ns short on 1,462 endpoints: from
+  `dec_ready` into the output queue, which stands in the centre column
+  1,700 um from the decoder pins, the lanes' multipliers, and the smoothing
+  units. Synthesis at the shorter period adds 8,500 cells, and the outer
+  columns' band boxes then fill to 86 to 96%, since only the inner columns
+  reach into the centre column. Higher synthesis and repair effort gained
+  nothing.
+- A clock trunk planned from the floorplan (the integration notes, section
+  Clock tree planned for the 120 MHz grade; `flow/clock_trunk.tcl`, off by
+  default) reached the taps' registers 0.8 ns earlier than the builder's tree,
+  but the 100 clock gates' trees, which the builder does not balance against
+  the taps' when the trunk is given, ended up to 1.6 ns apart from them. The
+  best attempt, r37, read a mean of 4.96 ns and a skew of 1.62 ns on
+  estimated wires, against the builder's 5.29 and 0.61 ns, so the builder's
+  tree stays.
+- An RTL change that keeps the output queue's behaviour took `dec_ready` out
+  of the ring's write enables and the head's data, and met at placement
+  (r38), but it was not committed, as no layout around it routed.
+
+![Planned trunk of r37](doc/clock_tree_r37.png)
+
+The picture shows r37's trunk: the root by the `clk` pin, the spine up the
+centre column, the ribs along both bands to 16 taps with their gate taps, and
+the pads of the four centre taps beside the split (`scripts/tree_picture.py`,
+nine levels). `doc/clock_tree_r34.png` shows the builder's first five levels
+on the same placement.
+
 ## Releases
 
 | Release | Commit | A0 | A1 | How to build |
@@ -135,12 +190,16 @@ Besides power, release 1.1 fixes these points of release 1.0:
 
 ## What is open
 
+- The 120 MHz grade is not signed off: `signoff/pending` lists its setup miss
+  on r33 and its missing record, and CI runs its slack check as a listed miss
+  (see [The 120 MHz grade](#the-120-mhz-grade)).
 - Port-register skew 0.22 ns and the clock's mean latency 4.25 ns at ss,
-  against 0.19 ns and 3.91 ns in release 1.0. With the SRAM port gates and
-  the delay-line gates the tree grew from 1,060 buffers in 11 levels to 1,810
-  in 13; which branches set its late end was not traced. Both figures stay
-  within the specification's bounds. A trunk planned from the floorplan, which
-  might bring them back, was not tried.
+  against 0.19 ns and 3.91 ns in release 1.0, both within the
+  specification's bounds. The latest 1% of r33's sinks are antenna 0's
+  delay-line registers in band 2, behind a gate that stands in band 1 with
+  most of its 1,118 registers, so the clock climbs 1,037 um to the gate and
+  comes back 1,813 um. A trunk planned from the floorplan did not bring the
+  figures back (runs r35 to r37).
 - Three mutants of sign-off's draw survive: 22, 93 and 100 in A0's, and the
   same three in A1's (numbered 23, 93 and 100), within its bars. Each was read
   in the RTL as changing no output, but sign-off's proofs of them did not
@@ -176,7 +235,7 @@ that a clean clone starts with it empty.
 
 | Command | Does |
 |---|---|
-| `make ci` | every check of a landing: model tests, bench, A1 bench, reset check, SRAM port-gate check and its bad input, function sign-off with mutants and coverage, the flow at full size, A1's ECO and equivalence, the layout XOR, flow gate, floorplan check, early sign-off, sign-off's slack and electrical groups, spare coverage, scan flush, equivalence |
+| `make ci` | every check of a landing: model tests, bench, A1 bench, reset check, SRAM port-gate check and its bad input, function sign-off with mutants and coverage, the flow at full size, A1's ECO and equivalence, the layout XOR, flow gate, floorplan check, early sign-off, sign-off's slack and electrical groups at 108 MHz and at the 120 MHz grade, spare coverage, scan flush, equivalence |
 | `make bench` | the testbench, twelve runs |
 | `make flow` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, two ECO rounds and GDS under `build/flow` |
 | `make a1-finish` | respin A1: the patched tree, its synthesis, the metal-only ECO on A0's routed database, and its GDS under `build/a1` |
@@ -184,6 +243,9 @@ that a clean clone starts with it empty.
 | `make views` | the hand-off views of A0 and A1: GDS, LEF, Liberty and SPEF per corner, netlist, SDC, timing reports, IR report, and A1's XOR |
 | `make signoff` | the own checks and the whole sign-off run of A0, then those of A1, each run recorded in `runs/signoff.csv` |
 | `make release` | both sign-off runs with the release bars, after `make signoff` |
+| `make signoff-slack-120` | sign-off's slack and electrical groups of the 120 MHz grade on the flow's layout |
+| `make clock-tree` | the clock tree's figures at ss: latency by class of sink, levels, cells, port registers, clock power (`TREE_SPEF` may name sign-off's SPEF) |
+| `make tree-picture` | a picture of the tree's top levels from the tree stage's DEF |
 
 The test command of this repository is `make ci`. On a clean clone of commit b47d271 with an empty home folder, `.ci/run` passed 18 of 18 steps in 1,469 s of wall time (beside a sign-off run on the same machine), and rebuilt r33's DEF and A1's DEF equal to the byte to those that the sign-off runs read. The later commits change A1's sign-off bench and documents only, which no CI step reads.
 
@@ -199,6 +261,6 @@ The test command of this repository is `make ci`. On a clean clone of commit b47
 | `constraints/` | SDC by mode |
 | `flow/` | layout stages and A1's ECO |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of A0 and A1 and the locked limits; open items would go in `signoff/pending`, which release 1.1 does not have |
+| `signoff/` | sign-off configurations of A0 and A1 at 108 MHz and at the 120 MHz grade, the locked limits, and `signoff/pending`, which lists the 120 MHz grade's open items |
 | `runs/` | table of runs, their records, the power tables of release 1.1, sign-off excerpts and figures |
 | `scripts/` | own checks, the layout XOR and continuous integration |
