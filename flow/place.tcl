@@ -72,16 +72,20 @@ proc unit_boxes {region column} {
   global columns decision core halo gap dbu west_reach east_reach crossing_width crossing_side
   global decision_row scheduler_place queue_place centre_left centre_right centre_middle centre_reach_dbu
   global middle_low middle_high middle_centre south_high north_low validate_place south_centre side_strips input_reach
+  global outer_reach
   if {$column ne ""} {
     # A column reaches to the middle of the lane gaps beside it, and into the centre column.
     lassign [dict get $columns $column north] left north_bottom right
     lassign [dict get $columns $column middle] - middle_bottom - middle_top
     lassign [dict get $columns $column south] - - - south_top
+    # The outer columns, which can't reach into the centre column, may reach past the lane gap
+    # into their inner neighbours by outer_reach.
+    set outer [expr {round($outer_reach * $dbu)}]
     switch $column {
-      0 { set right [expr {$right + $gap / 2}] }
-      1 { set left [expr {$left - $gap / 2}]; set right [expr {$centre_left + $centre_reach_dbu}] }
-      2 { set left [expr {$centre_right - $centre_reach_dbu}]; set right [expr {$right + $gap / 2}] }
-      3 { set left [expr {$left - $gap / 2}] }
+      0 { set right [expr {$right + $gap / 2 + $outer}] }
+      1 { set left [expr {$left - $gap / 2 + $outer}]; set right [expr {$centre_left + $centre_reach_dbu}] }
+      2 { set left [expr {$centre_right - $centre_reach_dbu}]; set right [expr {$right + $gap / 2 - $outer}] }
+      3 { set left [expr {$left - $gap / 2 - $outer}] }
     }
     if {$column == 0} {
       set left [expr {$scheduler_place eq "west" ? [lindex [dict get $columns 0 north] 0] + round($west_reach * $dbu) : [$core xMin] + round($input_reach * $dbu)}]

@@ -133,6 +133,7 @@ set centre_reach 200.0
 set input_reach 40.0
 set west_reach 20.0
 set east_reach 0.0
+set outer_reach 0.0
 # The two western antennas cross between the bands east of their column, the two eastern ones
 # west of it, so that each middle-row channel next to a column carries one antenna.
 set crossing_side {right right left left}
