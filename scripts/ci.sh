@@ -21,6 +21,11 @@ step() {
   shift 2
   local start=$SECONDS
   if "$@" > "$logs/$name.log" 2>&1; then
+    # A sign-off run that ends with items open passes only because signoff/pending lists them.
+    if grep -q '^SIGNOFF .*; open: ' "$logs/$name.log"; then
+      printf 'LISTED %-18s %5d s  %s\n' "$name" $((SECONDS - start)) "$(grep '^SIGNOFF' "$logs/$name.log" | grep -m 1 -o 'open: [^;]*') (signoff/pending)" > "$logs/$name.verdict"
+      return 0
+    fi
     printf 'PASS   %-18s %5d s\n' "$name" $((SECONDS - start)) > "$logs/$name.verdict"
     return 0
   fi
