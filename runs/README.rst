@@ -440,3 +440,14 @@ on estimated wires, and the tree's buffers and levels.
      - n/a
      - n/a
      - ``dec_ready`` met at placement, but the outer columns' bands fill to 94 to 96%
+   * - r39
+     - r34 with ``outer_reach`` 80 um, ``runs/r39_settings.tcl``
+     - ECO
+     - -1.66 (8.333 ns, own timing of the ECO result)
+     - -390
+     - 0.00
+     - as r34
+     - 5,338 at placement
+     - n/a
+     - n/a
+     - band boxes 76 to 86%; with r38's queue change, 39 endpoints fail on the routed layout, but the ECO broke a gating check

@@ -128,7 +128,7 @@ workload runs the bench at 8.333 ns (`+period_ns=8.333`).
 | Power on the workload, IR drop | at most 217 mW, 3% | 207.54 mW (estimate), 1.41% on `vssd1` | sign-off's power and IR groups of `wimble_chest_120` on r33, workload at 8.333 ns |
 | Mean clock latency, skew at ss | at most 3.5 ns, 0.20 ns | 4.47 ns, 0.38 ns (sign-off's extraction) | `make clock-tree` with r33's sign-off SPEF |
 
-What stands in the way, from runs r34 to r38 (`runs/`):
+What stands in the way, from runs r34 to r39 (`runs/`):
 
 - The flow at 8.333 ns (r34) ends 0.79 ns short on 1,462 endpoints: from
   `dec_ready` into the output queue, which stands in the centre column
@@ -136,7 +136,7 @@ What stands in the way, from runs r34 to r38 (`runs/`):
   units. Synthesis at the shorter period adds 8,500 cells, and the outer
   columns' band boxes then fill to 86 to 96%, since only the inner columns
   reach into the centre column. Higher synthesis and repair effort gained
-  nothing.
+  nothing, and wider outer columns alone (r39) little.
 - A clock trunk planned from the floorplan (the integration notes, section
   Clock tree planned for the 120 MHz grade; `flow/clock_trunk.tcl`, off by
   default) reached the taps' registers 0.8 ns earlier than the builder's tree,
@@ -145,9 +145,17 @@ What stands in the way, from runs r34 to r38 (`runs/`):
   best attempt, r37, read a mean of 4.96 ns and a skew of 1.62 ns on
   estimated wires, against the builder's 5.29 and 0.61 ns, so the builder's
   tree stays.
-- An RTL change that keeps the output queue's behaviour took `dec_ready` out
-  of the ring's write enables and the head's data, and met at placement
-  (r38), but it was not committed, as no layout around it routed.
+- An RTL change that keeps the output queue's behaviour takes `dec_ready` out
+  of the ring's write enables and the head's data (r38). With it and with the
+  outer columns reaching 80 um into their neighbours (`outer_reach`, r39),
+  the routed layout failed at only 39 endpoints, within 0.86 ns, against
+  1,462 in r34. The ECO then strung slew buffers along the enable of antenna
+  0's delay-line clock gate, whose clock the builder takes 2.4 ns before its
+  registers', and that gating check fell to -2.31 ns. The change is not
+  committed, because no layout with it has closed or been signed off; r38's
+  record gives it. This is where the grade's work goes on: the queue change
+  and its proofs, a shallower tree behind the delay-line gates or a later
+  clock for them, and an ECO that leaves their enables alone.
 
 ![Planned trunk of r37](doc/clock_tree_r37.png)
 
