@@ -25,7 +25,7 @@ reason = "respin A1 changes only the mcon, met1 to met4 and via1 to via3 masks: 
 
 # The workload runs at the grade's period, so that its power is that of 120 MHz.
 [power]
-workload = "test=../../build/a1/cases/workload +period_ns=8.333"
+workload = "test=workload +period_ns=8.333"
 
 # The layout reads run-time copies of the SRAM LEFs that give each input pin the
 # gate area it drives and each output pin the diffusion behind it, both traced in the
