@@ -263,3 +263,57 @@ with the workload at 8.333 ns, 365 s of wall time::
    PASS  ir           2 of 2 items passed, 365 s
    figures: power_mw=207.54
    SIGNOFF PARTIAL wimble_chest_120 (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+``signoff run signoff/wimble_chest_120_a1.toml -D a0=build/flow -D a1=build/a1 -j 8 --out build/signoff/r33_120_a1``
+on A1 built on r33, started at commit a2ff498, whose A1 workload named the run by its
+file path and was refused, 2,039 s of wall time to its last check::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 11 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  grid         7 of 7 items passed, 83 s
+   PASS  structure    6 of 6 items passed, 86 s
+   ERROR power        0 of 1 items passed, 165 s
+           error run: power.workload is plusargs, or one of the bench's runs: test=power_floor, test=pilot_flag, test=pilot_late, test=pilot_set_wins, test=workload, test=training, test=exponent, test=protocol, test=config, test=reset, test=pilots, test=random,seed=1
+   ERROR ir           0 of 1 items passed, 165 s
+           error run: power.workload is plusargs, or one of the bench's runs: test=power_floor, test=pilot_flag, test=pilot_late, test=pilot_set_wins, test=workload, test=training, test=exponent, test=protocol, test=config, test=reset, test=pilots, test=random,seed=1
+   PASS  antenna      1 of 1 items passed, 166 s
+   PASS  crossings    3 of 3 items passed, 211 s
+   PASS  macros       11 of 11 items passed, 214 s
+   PASS  placement    4 of 4 items passed, 264 s
+   PASS  parasitics   3 of 3 items passed, 285 s
+   PASS  electrical   19 of 19 items passed, 286 s
+   FAIL  slack        43 of 45 items passed, 292 s
+           fail setup/func/ss_100C_1v60: -0.87761 ns (at least 0), u_scheduler.tag_fields[58]$_DFF_P_/Q to gen_antenna[3].u_smooth.u_delay_gate.u_cell/GATE; 2637 of 36947 endpoints miss, by 868.5 ns in all
+           fail output_setup/func/ss_100C_1v60: -0.47818 ns (at least 0), u_out_queue.head[14]$_DFFE_PP0P_/Q to dec_soft[4]; 10 of 58 endpoints miss, by 1.799 ns in all
+   PASS  corners      12 of 12 items passed, 304 s
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  coverage     3 of 3 items passed, 364 s
+   PASS  mutants      2 of 2 items passed, 420 s
+   PASS  gatesim      24 of 24 items passed, 447 s
+   PASS  exceptions   3 of 3 items passed, 450 s
+   PASS  constrained  19 of 19 items passed, 450 s
+   PASS  clocks       10 of 10 items passed, 450 s
+   PASS  sdc          20 of 20 items passed, 451 s
+   PASS  frozen       9 of 9 items passed, 466 s
+   PASS  routing      5 of 5 items passed, 732 s
+   PASS  rtl          7 of 7 items passed, 1113 s
+   PASS  lvs          11 of 11 items passed, 1244 s
+   PASS  drc          3 of 3 items passed, 2039 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for wimble_chest_120-a1: run once with --record, and commit it
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=83263 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1265e+06 wire_length_um=5.0404e+06 period_ns=8.333 setup_slack_ns=-0.87761 hold_slack_ns=0.091394 timed_endpoints=75147 exceptions=8 excepted_endpoints=1146 max_delays_ns=48.333
+   SIGNOFF FAIL wimble_chest_120-a1 (not signed off): 27 passed; failed: power, ir, slack, record; not applicable: rebuilt, levels, faults
+
+``signoff run signoff/wimble_chest_120_a1.toml -D a0=build/flow -D a1=build/a1 --only power,ir -j 8 --out build/signoff/r33_120_a1_power``
+with the workload named test=workload at 8.333 ns, 322 s of wall time::
+
+   PASS  power        3 of 3 items passed, 238 s
+   PASS  ir           2 of 2 items passed, 322 s
+   figures: power_mw=207.58
+   SIGNOFF PARTIAL wimble_chest_120-a1 (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record

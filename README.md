@@ -126,6 +126,7 @@ workload runs the bench at 8.333 ns (`+period_ns=8.333`).
 | Hold at ff | met | +0.091 ns | the same run |
 | Other checks | pass | DRC, LVS, antennas, equivalence, bench, mutants, crossings, routing and the rest pass | the same run |
 | Power on the workload, IR drop | at most 217 mW, 3% | 207.54 mW (estimate), 1.41% on `vssd1` | sign-off's power and IR groups of `wimble_chest_120` on r33, workload at 8.333 ns |
+| A1 at 8.333 ns | as A0, metal-only | setup -0.878 ns, hold +0.091 ns, 207.58 mW, 1.41%; the frozen layers, equivalence with the patched RTL and the other checks pass | sign-off's whole run of `wimble_chest_120-a1` on A1 built on r33, and its power and IR groups |
 | Mean clock latency, skew at ss | at most 3.5 ns, 0.20 ns | 4.47 ns, 0.38 ns (sign-off's extraction) | `make clock-tree` with r33's sign-off SPEF |
 
 What stands in the way, from runs r34 to r39 (`runs/`):
@@ -198,9 +199,9 @@ Besides power, release 1.1 fixes these points of release 1.0:
 
 ## What is open
 
-- The 120 MHz grade is not signed off: `signoff/pending` lists its setup miss
-  on r33 and its missing record, and CI runs its slack check as a listed miss
-  (see [The 120 MHz grade](#the-120-mhz-grade)).
+- The 120 MHz grade is not signed off: `signoff/pending` lists the setup miss
+  and the missing record of both its levels, and CI runs its slack check as a
+  listed miss (see [The 120 MHz grade](#the-120-mhz-grade)).
 - Port-register skew 0.22 ns and the clock's mean latency 4.25 ns at ss,
   against 0.19 ns and 3.91 ns in release 1.0, both within the
   specification's bounds. The latest 1% of r33's sinks are antenna 0's
