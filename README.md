@@ -256,7 +256,7 @@ that a clean clone starts with it empty.
 | `make clock-tree` | the clock tree's figures at ss: latency by class of sink, levels, cells, port registers, clock power (`TREE_SPEF` may name sign-off's SPEF) |
 | `make tree-picture` | a picture of the tree's top levels from the tree stage's DEF |
 
-The test command of this repository is `make ci`. On a clean clone of commit b47d271 with an empty home folder, `.ci/run` passed 18 of 18 steps in 1,469 s of wall time (beside a sign-off run on the same machine), and rebuilt r33's DEF and A1's DEF equal to the byte to those that the sign-off runs read. The later commits change A1's sign-off bench and documents only, which no CI step reads.
+The test command of this repository is `make ci`. On a clean clone of commit 01515f5 with an empty home folder, `.ci/run` passed all 19 steps, the 120 MHz grade's slack check among them as a listed miss, in 960 s of wall time (beside a sign-off run on the same machine), and rebuilt r33's DEF and A1's DEF equal to the byte to those that the sign-off runs read. The later commits change the 120 MHz A1 level's configuration, `signoff/pending` and documents, which CI reads only through the lock check.
 
 ## Contents
 
