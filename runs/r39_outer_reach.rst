@@ -68,10 +68,10 @@ buffers along the net of antenna 0's ``writing_pipe[15]``, which feeds the
 enable of the delay-line clock gate, and that gate takes its clock 2.4 ns
 before its registers, as the builder balances the gate's deep tree. The
 enable path went from passing at global route to -2.31 ns. Already in the
-routed layout, the nets from the ``writing_pipe`` registers in band 1 to that
-enable's NOR tree in band 2 ran 470 um across the middle row, around the
-column's estimate memory, and arrived with slews of 1.1 to 1.7 ns, over the
-0.75 ns limit, so the ECO had to repair them. Moving the queue's
+routed layout, the nets from the ``writing_pipe`` registers in band 1
+(x about 520 um) to that enable's NOR gates in band 2 (x about 45 um) ran
+about 950 um around column 0's estimate memory, and arrived with slews of 1.1
+to 1.7 ns, over the 0.75 ns limit, so the ECO had to repair them. Moving the queue's
 head and control to the decoder pins (runs b and c) cost more than it gained,
 because the strip comes out of band 2 of column 3 and the head's data then
 crosses the die.
