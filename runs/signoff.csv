@@ -16,19 +16,19 @@ wimble_chest,timed_endpoints,75147
 wimble_chest,wire_length_um,5.03381e+06
 wimble_chest-a1,bench_latency_cycles,9
 wimble_chest-a1,bench_symbol_cycles,364
-wimble_chest-a1,cell_area_um2,1.12654e+06
+wimble_chest-a1,cell_area_um2,1.18768e+06
 wimble_chest-a1,core_area_um2,5.7047e+06
 wimble_chest-a1,die_area_um2,5.75865e+06
-wimble_chest-a1,excepted_endpoints,1146
+wimble_chest-a1,excepted_endpoints,1154
 wimble_chest-a1,exceptions,8
-wimble_chest-a1,hold_slack_ns,0.091394
+wimble_chest-a1,hold_slack_ns,0.064189
 wimble_chest-a1,max_delays_ns,49.259
 wimble_chest-a1,period_ns,9.259
-wimble_chest-a1,power_mw,190.598
-wimble_chest-a1,setup_slack_ns,0.048389
-wimble_chest-a1,synth_cells,83263
-wimble_chest-a1,timed_endpoints,75147
-wimble_chest-a1,wire_length_um,5.04044e+06
+wimble_chest-a1,power_mw,194.833
+wimble_chest-a1,setup_slack_ns,0.954739
+wimble_chest-a1,synth_cells,91701
+wimble_chest-a1,timed_endpoints,75173
+wimble_chest-a1,wire_length_um,5.03837e+06
 wimble_chest-a1-release-1.0,bench_latency_cycles,9
 wimble_chest-a1-release-1.0,bench_symbol_cycles,364
 wimble_chest-a1-release-1.0,cell_area_um2,1.11801e+06

@@ -158,6 +158,55 @@ cells, ``power_mw`` 194.79 mW on the workload at 9.259 ns (clock 34.89 mW),
 within 199 mW, IR drop 1.05% on ``vccd1`` and 1.33% on ``vssd1``. The mutants
 check leaves 23 and 93, as at 120 MHz.
 
+A1 at 108 MHz: ``wimble_chest-a1`` on A1 built on r54 (release 1.2)
+-------------------------------------------------------------------
+
+``signoff run signoff/wimble_chest_a1.toml -D a0=build/r54 -D a1=build/a1_r54 --record -j 11``
+started at commit 4cdade9, 2,086 s of wall time, beside the hand-off views of
+r54 and A1's gate-level bench::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 10 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  coverage     3 of 3 items passed, 25 s
+   PASS  grid         7 of 7 items passed, 73 s
+   PASS  structure    6 of 6 items passed, 87 s
+   PASS  antenna      1 of 1 items passed, 144 s
+   PASS  macros       11 of 11 items passed, 173 s
+   PASS  crossings    3 of 3 items passed, 202 s
+   PASS  mutants      2 of 2 items passed, 235 s
+   PASS  placement    4 of 4 items passed, 245 s
+   PASS  parasitics   3 of 3 items passed, 264 s
+   PASS  electrical   19 of 19 items passed, 265 s
+   PASS  slack        45 of 45 items passed, 281 s
+   PASS  corners      12 of 12 items passed, 284 s
+   PASS  equiv        6 of 6 items passed, 300 s
+   PASS  gatesim      24 of 24 items passed, 416 s
+   PASS  constrained  19 of 19 items passed, 438 s
+   PASS  exceptions   3 of 3 items passed, 438 s
+   PASS  clocks       10 of 10 items passed, 438 s
+   PASS  sdc          20 of 20 items passed, 439 s
+   PASS  frozen       9 of 9 items passed, 455 s
+   PASS  power        3 of 3 items passed, 536 s
+   PASS  ir           2 of 2 items passed, 632 s
+   PASS  routing      5 of 5 items passed, 689 s
+   PASS  rtl          7 of 7 items passed, 1027 s
+   PASS  lvs          11 of 11 items passed, 1183 s
+   PASS  drc          3 of 3 items passed, 2060 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wimble_chest-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures: setup +0.955 ns at ss and hold +0.064 ns at ff at 9.259 ns, 91,701
+cells, ``power_mw`` 194.83 mW on the workload at 9.259 ns, within 199 mW, IR
+drop 1.33%. The frozen layers and cells hold, and the equivalence and rtl checks prove A1's
+routed netlist against the patched RTL. The mutants check leaves 24 and 93, as
+at 120 MHz.
+
 A0: ``wimble_chest`` on r33
 ---------------------------
 
