@@ -282,34 +282,42 @@ $(HANDOFF)/wimble_chest_%.lib: $(SUMS)/views.sum
 views: check-packages
 	$(MAKE) views-a0 a1-views
 
-views-a0: $(HANDOFF)/wimble_chest.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/wimble_chest_$(corner).lib) $(HANDOFF)/ir.txt flow/views_check.tcl
+views-a0: $(HANDOFF)/wimble_chest.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/wimble_chest_$(corner).lib) $(HANDOFF)/ir.txt $(HANDOFF)/ir_120.txt flow/views_check.tcl
 	@status=0; VIEWS_DIR=$(HANDOFF) $(call layout,flow/views_check.tcl,$(FLOW_DIR)/views_check.log) || status=$$?; \
 	grep '^VIEWS' $(FLOW_DIR)/views_check.log; \
 	grep -q '^VIEWS PASS: every view' $(FLOW_DIR)/views_check.log && [ $$status -eq 0 ]
 
-# static IR drop of each rail at the workload's power, from sign-off's own analysis
-# $(call ir_report,signoff command,folder)
-ir_report = $(1) --only power,ir --out $(2)/signoff_ir > $(2)/signoff_ir.log 2>&1; \
-	for rail in vccd1 vssd1; do grep -A 10 'IR report' $(2)/signoff_ir/ir/$$rail.log || exit 1; done > $(2)/ir.txt
+# static IR drop of each rail at the workload's power, from sign-off's own analysis, for each
+# grade at its own period
+# $(call ir_report,signoff command,folder,report name)
+ir_report = $(1) $(SIGNOFF_FLAGS) --only power,ir --out $(2)/signoff_$(3) > $(2)/signoff_$(3).log 2>&1; \
+	for rail in vccd1 vssd1; do grep -A 10 'IR report' $(2)/signoff_$(3)/ir/$$rail.log || exit 1; done > $(2)/$(3).txt
 
 $(HANDOFF)/ir.txt: $(SUMS)/views.sum
 	@mkdir -p $(@D)
-	$(call ir_report,$(SIGNOFF),$(HANDOFF))
+	$(call ir_report,$(SIGNOFF),$(HANDOFF),ir)
+
+$(HANDOFF)/ir_120.txt: $(SUMS)/views.sum
+	@mkdir -p $(@D)
+	$(call ir_report,$(SIGNOFF_120),$(HANDOFF),ir_120)
 
 # The check must fail on a broken hand-off. This copy cuts the typical SPEF and the slow
-# Liberty model short and leaves out the shift constraints.
+# Liberty model short, leaves out the shift constraints, and gives the 120 MHz grade's fast
+# report a hold miss.
 views-check-bad: views-a0
 	rm -rf $(HANDOFF)_bad && mkdir -p $(HANDOFF)_bad
 	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF)_bad/
-	rm $(HANDOFF)_bad/wimble_chest_tt_025C_1v80.spef $(HANDOFF)_bad/wimble_chest_ss_100C_1v60.lib $(HANDOFF)_bad/constraints/wimble_chest_shift.sdc
+	rm $(HANDOFF)_bad/wimble_chest_tt_025C_1v80.spef $(HANDOFF)_bad/wimble_chest_ss_100C_1v60.lib $(HANDOFF)_bad/constraints/wimble_chest_shift.sdc $(HANDOFF)_bad/timing_func_120_ff_n40C_1v95.rpt
 	head -c 90000000 $(HANDOFF)/wimble_chest_tt_025C_1v80.spef > $(HANDOFF)_bad/wimble_chest_tt_025C_1v80.spef
 	head -c 200000 $(HANDOFF)/wimble_chest_ss_100C_1v60.lib > $(HANDOFF)_bad/wimble_chest_ss_100C_1v60.lib
+	sed 's/^worst slack min .*/worst slack min -0.010/' $(HANDOFF)/timing_func_120_ff_n40C_1v95.rpt > $(HANDOFF)_bad/timing_func_120_ff_n40C_1v95.rpt
 	VIEWS_DIR=$(HANDOFF)_bad $(call layout,flow/views_check.tcl,$(HANDOFF)_bad.txt); test $$? -eq 1
 	grep '^VIEWS FAIL' $(HANDOFF)_bad.txt
 	grep -q '^VIEWS FAIL wimble_chest_tt_025C_1v80.spef' $(HANDOFF)_bad.txt
 	grep -q '^VIEWS FAIL wimble_chest_ss_100C_1v60.lib' $(HANDOFF)_bad.txt
 	grep -q '^VIEWS FAIL constraints/wimble_chest_shift.sdc: missing' $(HANDOFF)_bad.txt
-	grep -q '^VIEWS FAIL: 3 of the views' $(HANDOFF)_bad.txt
+	grep -q '^VIEWS FAIL timing_func_120_ff_n40C_1v95.rpt: worst slack min -0.010' $(HANDOFF)_bad.txt
+	grep -q '^VIEWS FAIL: 4 of the views' $(HANDOFF)_bad.txt
 
 # equivalence of the routed netlist with the RTL
 # The checker refuses paths through symbolic links, and build/ is one, so it runs in the real

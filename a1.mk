@@ -151,9 +151,13 @@ $(A1_HANDOFF)/wimble_chest_%.lib: $(A1_SUMS)/views.sum
 
 $(A1_HANDOFF)/ir.txt: $(A1_SUMS)/views.sum
 	@mkdir -p $(@D)
-	$(call ir_report,$(SIGNOFF_A1),$(A1_HANDOFF))
+	$(call ir_report,$(SIGNOFF_A1),$(A1_HANDOFF),ir)
 
-a1-views: $(A1_HANDOFF)/wimble_chest.lef $(foreach corner,$(HANDOFF_CORNERS),$(A1_HANDOFF)/wimble_chest_$(corner).lib) $(A1_HANDOFF)/ir.txt xor flow/views_check.tcl
+$(A1_HANDOFF)/ir_120.txt: $(A1_SUMS)/views.sum
+	@mkdir -p $(@D)
+	$(call ir_report,$(SIGNOFF_A1_120),$(A1_HANDOFF),ir_120)
+
+a1-views: $(A1_HANDOFF)/wimble_chest.lef $(foreach corner,$(HANDOFF_CORNERS),$(A1_HANDOFF)/wimble_chest_$(corner).lib) $(A1_HANDOFF)/ir.txt $(A1_HANDOFF)/ir_120.txt xor flow/views_check.tcl
 	cp $(XOR_DIR)/xor.txt $(A1_HANDOFF)/xor.txt
 	@status=0; FLOW_BUILD=$(A1_FLOW) VIEWS_DIR=$(A1_HANDOFF) $(call layout,flow/views_check.tcl,$(A1_FLOW)/views_check.log) || status=$$?; \
 	grep '^VIEWS' $(A1_FLOW)/views_check.log; \

@@ -18,7 +18,10 @@ Views
 (``a1-views``) from the finished layouts and then reads the views back. With
 the defaults it writes ``build/flow/handoff`` and ``build/a1/flow/handoff``,
 and ``FLOW_DIR`` and ``A1_DIR`` select other layouts. The views of both
-revisions were made and read back on r22 and on r33.
+revisions were made and read back on r22, on r33 and on r54 (release 1.2).
+One set of views serves both grades: the layout, abstract, netlist, SPEF and
+shift model are the same, and the functional model, timing report and IR
+report come once for each grade, named by it.
 
 .. list-table::
    :header-rows: 1
@@ -31,20 +34,25 @@ revisions were made and read back on r22 and on r33.
      - ``wimble_chest.v``
    * - abstract
      - ``wimble_chest.lef``
-   * - timing model, functional mode, one for each corner
+   * - timing model, functional mode at 108 MHz, one for each corner
      - ``wimble_chest_CORNER.lib``
+   * - timing model, functional mode of the 120 MHz grade, one for each
+       corner (library ``wimble_chest_120_CORNER``)
+     - ``wimble_chest_120_CORNER.lib``
    * - timing model, scan shift mode, one for each corner
      - ``wimble_chest_shift_CORNER.lib``
    * - parasitics of all nets, one for each corner
      - ``wimble_chest_CORNER.spef``
-   * - worst paths and slack totals for each mode (``func``, ``shift``) and
-       corner
+   * - worst paths, worst slack and slack totals for each mode (``func`` at
+       108 MHz, ``func_120`` at 120 MHz, ``shift``) and corner; the first
+       line names the grade, mode, period and corner
      - ``timing_MODE_CORNER.rpt``
-   * - static IR drop of each rail, from sign-off's IR analysis
-     - ``ir.txt``
-   * - constraints of both modes, with the files that they source
-     - ``constraints/wimble_chest_func.sdc``, ``_shift.sdc``, ``_flow.sdc``,
-       ``_common.sdc``
+   * - static IR drop of each rail, from sign-off's IR analysis with the
+       workload at 108 MHz and at 120 MHz
+     - ``ir.txt``, ``ir_120.txt``
+   * - constraints of the three modes, with the files that they source
+     - ``constraints/wimble_chest_func.sdc``, ``_func_120.sdc``,
+       ``_shift.sdc``, ``_flow.sdc``, ``_common.sdc``
    * - layout XOR against A0 (A1 only)
      - ``xor.txt``
 
@@ -59,13 +67,17 @@ misses at the chip. The models are written without the constraints'
 into all arcs.
 
 The read-back check needs each view to be present and not empty. The GDS must
-be a whole stream, the netlist must link, each SPEF must read against it, the
-LEF's signal pins must be the netlist's ports and ``ir.txt`` must give both
-rails. Note that each timing report must also be free of negative slack. The
-views therefore pass only on a layout that meets timing at all three corners
-in both modes. ``make views-check-bad`` cuts the typical SPEF and the slow
-model of a copy and drops its shift SDC, and passes only if the check fails on
-exactly those three.
+be a whole stream, the netlist must link, each SPEF must read against it, each
+mode's SDC must read, the LEF's signal pins must be the netlist's ports and
+both IR reports must give both rails. Each timing report must end with its
+worst setup and hold slack and the slack totals, and none of them may be
+negative, so the views pass only on a layout that the layout tool also finds
+meeting timing at all three corners in all three modes. Their slack is the
+layout tool's, on the sign-off extraction rules; sign-off's own slack check
+judges the layout. ``make views-check-bad`` cuts the typical SPEF and the slow
+model of a copy, drops its shift SDC and gives the 120 MHz grade's fast report
+a hold miss of -0.010 ns, and passes only if the check fails on exactly those
+four.
 
 Corners
 -------
@@ -74,9 +86,9 @@ Corners
 Corner   Cells              Extraction  Clock insertion  Mean clock
                             rules       delay (ns)       arrival (ns)
 =======  =================  ==========  ===============  ============
-slow     ``ss_100C_1v60``   max         3.32 to 3.92     3.91
-typical  ``tt_025C_1v80``   nom         from the views   2.18
-fast     ``ff_n40C_1v95``   min         from the views   1.45
+slow     ``ss_100C_1v60``   max         4.06 to 5.50     4.72
+typical  ``tt_025C_1v80``   nom         2.26 to 3.01     2.63
+fast     ``ff_n40C_1v95``   min         1.48 to 1.96     1.73
 =======  =================  ==========  ===============  ============
 
 The SRAMs have a typical view only, which stands in at every corner behind a
@@ -85,11 +97,23 @@ paths through a macro are estimates. The extraction takes the kit's
 ``rules.openrcx.sky130A.*.calibre`` rules, as sign-off does.
 
 The insertion delay runs from the ``clk`` pin to the earliest and the latest
-clock pin of a register or SRAM. The slow figure comes from the clock tree
-stage of r22, on estimated wires. Each corner's session in ``make views``
-reports the delay on the extracted layout, and the views of the final run will
-give all three. The mean arrival is from sign-off's restricted run on r22
-(``build/signoff/r22``), and the port budgets count from it.
+clock pin of a register or SRAM, as each corner's session of ``make views``
+reported it on r54's extracted layout, with the early derate on the earliest
+and the late derate on the latest. The mean arrival is that of sign-off's
+whole run of ``wimble_chest_120`` on r54, and the port budgets count from it;
+the grades share the tree, so the 108 MHz run reads the same.
+
+The views' timing reports on r54 give this worst slack (ns), the layout
+tool's on the sign-off extraction rules. Sign-off read setup +0.955 ns at
+108 MHz and +0.029 ns at 120 MHz, and hold +0.064 ns, on the same layout.
+
+=======  ===============  ===============  ===============  ===============
+Corner   108 MHz setup    120 MHz setup    hold, any mode   shift setup
+=======  ===============  ===============  ===============  ===============
+slow     +0.940           +0.014           +0.271           +17.401
+typical  +2.518           +1.592           +0.102           +18.353
+fast     +3.146           +2.220           +0.064           +18.679
+=======  ===============  ===============  ===============  ===============
 
 Pins
 ----
@@ -162,8 +186,9 @@ static drop of each rail at the workload's power, with the supply entering at
 the feed pins. It takes the SRAMs' power from the limits (3.0 mW for each
 512x32 macro and 1.5 mW for the decision memory), which makes its result an
 estimate. ``make views`` runs the analysis for each layout and writes
-``ir.txt``. On r33 and A1 on it the drop is 1.01% on ``vccd1`` and 1.28% on
-``vssd1`` at 191 mW (estimates).
+``ir.txt`` with the workload at 108 MHz and ``ir_120.txt`` at 120 MHz. On
+r54 the drop is 1.05% on ``vccd1`` and 1.33% on ``vssd1`` at 108 MHz, and
+1.16% and 1.47% at 120 MHz (estimates, from the runs of ``make views``).
 
 .. note::
 
@@ -174,16 +199,17 @@ Clock
 -----
 
 ``clk`` drives every register, the 100 clock gates and, behind 18 of them,
-the 18 SRAM clock pins in use through the block's tree, which in r33 has 1,810
-buffers in up to 13 levels (7 to 11 levels in r22). Each SRAM port's clock
+the 18 SRAM clock pins in use through the block's tree, which in r54 has 2,042
+buffers in 10 to 14 levels (r33: 1,810 buffers, 9 to 13 levels). Each SRAM port's clock
 runs only in the cycles that access the port and the cycle after, so an
 SRAM's clock pin does not toggle in every cycle. The models carry the tree's insertion delay in their arcs, so the
 hold time at an input is large. The chip's tree must therefore reach ``clk``
-earlier than its other registers by about the block's mean arrival. The clock
-tree stage of r22 reported 0.60 ns of skew at the slow corner on estimated
-wires, and sign-off's restricted run (``build/signoff/r22``) read 0.37 ns over
-the whole tree. The skew among the 926 registers at the ports is in the checks
-below.
+earlier than its other registers by about the block's mean arrival (the table
+in Corners). Sign-off's whole runs on r54 read 0.96 ns of skew over the whole
+tree at the slow corner, and 0.32 ns among the 326 registers at the ports
+(at most 0.5 ns). The skew is spent on purpose: the 120 MHz grade's closure
+gave late captures from the FFT ports delay cells ahead of their clock pins
+(the README, The 120 MHz grade).
 
 Clock tree planned for the 120 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,61 +394,76 @@ pass. A1 is built on the finished A0 in four steps:
 
 The ECO's inputs include A0's finished database, so ``make a1-finish`` builds
 A1 again whenever A0 changes. On r33 it again used 60 spares and rerouted 123
-nets with no router or antenna violation.
+nets with no router or antenna violation; on r54 it used 58 (12 scan flops,
+10 NAND2, 18 NOR2 and 18 MUX2) and rerouted 124 nets, with none either.
 
 Checks
 ------
 
-These checks ran on r33 as the committed flow builds it and on A1 built on it
-(``build/flow`` and ``build/a1``).
+These checks ran on r54 as the committed flow builds it and on A1 built on it.
+The finish, floorplan, spare, scan, equivalence, ECO and XOR checks are those
+of the CI dry run on a clean clone of commit 947f1ce, which rebuilt both
+layouts equal to the byte to those in ``build/r54`` and ``build/a1_r54``; the
+negative cases, A1's gate-level bench and the views ran on those two folders.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - r33 (A0)
-     - A1 on r33
+     - r54 (A0)
+     - A1 on r54
    * - unrouted nets, placement and macro errors, open supplies (finish stage)
      - none
      - none
    * - router and antenna violations after the ECO
      - none
-     - none, 123 nets rerouted, 60 spares used
-   * - layout tool's worst slack after the ECO, slow and fast corners
-     - setup +0.05 ns, hold +0.09 ns (on sign-off's extraction)
-     - setup -0.081 ns, hold +0.094 ns on the tool's own extraction, which
-       reads A0 the same (-0.081 ns)
+     - none, 124 nets rerouted, 58 spares used
+   * - layout tool's worst slack after the last ECO round, on sign-off's
+       extraction rules at 8.333 ns
+     - setup +0.02 ns (slow), hold +0.07 ns (fast)
+     - setup +0.015 ns (slow), hold +0.064 ns (fast); A0 read +0.016 ns and
+       +0.064 ns in the same session
    * - ``make check-floorplan`` and its bad-input case
-     - 21 of 21 pass (54.6% of the rows); the bad copy fails as it must
+     - 21 of 21 pass (57.1% of the rows); the bad copy fails 4 checks, as it
+       must
      - unchanged cells and outline
    * - ``make check-spares``, ``make check-scan-flush``
-     - 2.50% spares, reach met; 16 chains of 1,131 to 1,132 flops flushed
+     - 2.50% spares, reach met; 16 chains of 1,132 to 1,133 flops flushed
      - not run (the chains are A0's)
    * - equivalence with the RTL (and the negative case)
      - equal; the copy with ``dec_valid``'s output buffer inverted is
-       found
+       found (not equivalent)
      - equal to the patched RTL; the copy with ``dec_valid``'s output buffer
-       inverted is found
+       inverted is found (not equivalent)
    * - layout XOR against A0 (``make xor``, ``make xor-bad``)
      - n/a
-     - empty on 36 layers, same 220,296 instances; a moved cell and an added
-       poly shape are found, a met2 wire with a via2 passes
+     - empty on 36 layers, same 229,821 instances; a moved cell and an added poly shape are found, a met2 wire with a via2 passes
    * - A1 bench (``scripts/a1_bench.sh``)
      - n/a
      - 18 of 18: model tests, case check, 16 bench runs
-   * - views and their read-back (``make views``)
-     - every view passes; IR drop 1.01% on ``vccd1`` and 1.28% on
-       ``vssd1`` at 191 mW (estimates)
-     - every view passes; IR drop 1.01% and 1.28% (estimates), XOR
-       empty
+   * - A1 gate-level bench (``make a1-gate-bench`` and ``-bad``)
+     - n/a
+     - stalls and back_to_back pass on the synthesized and the routed
+       netlist (2,556 and 2,871 outputs checked); both runs fail on the copy
+       with ``dec_valid`` inverted
+   * - views and their read-back (``make views``, ``make views-check-bad``)
+     - every view passes; IR drop 1.05% and 1.33% at 108 MHz, 1.16% and
+       1.47% at 120 MHz (estimates); the broken copy fails on its four views
+     - every view passes; the same IR drop; worst slack within 1 ps of A0's
+       at ss (+0.014 ns at 120 MHz) and +0.064 ns of hold at ff; XOR empty
+
+The same checks passed on r33 and A1 on it (release 1.1, this file at commit
+91b2522), with an IR drop of 1.01% on ``vccd1`` and 1.28% on ``vssd1`` at
+191 mW (estimates).
 
 The tables of release 1.0 (r22) gave the same checks on r22 and A1 on it, all
 passing, with an IR drop of 1.25% on ``vccd1`` and 1.59% on ``vssd1`` at
 234 mW (estimates).
 
-The layout tool's timing reports in the views read about 0.1 ns worse at the
-slow corner than sign-off does on the same layout, so the views check asks
-them only for their summaries.
+On r33 the layout tool's timing reports in the views read about 0.1 ns worse
+at the slow corner than sign-off did on the same layout. On r54 they read
+15 ps worse at the slow corner at both periods and the same at the fast
+corner (the table in Corners).
 
 Sign-off's restricted runs before the whole runs:
 

@@ -109,15 +109,20 @@ read_sdc $build_dir/views_func.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name wimble_chest_$corner -cell_name $top $handoff/wimble_chest_$corner.lib
 report_clock_latency -digits 3
-proc timing_report {path} {
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $path
+proc timing_report {path title} {
+  set channel [open $path w]
+  puts $channel "# $title"
+  close $channel
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $path
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $path
+  report_worst_slack -max -digits 3 >> $path
+  report_worst_slack -min -digits 3 >> $path
   report_wns -max >> $path
   report_tns -max >> $path
   report_wns -min >> $path
   report_tns -min >> $path
 }
-timing_report $handoff/timing_func_$corner.rpt
+timing_report $handoff/timing_func_$corner.rpt "wimble_chest, 108 MHz grade: functional mode, core_clk 9.259 ns, $corner"
 
 # shift model
 # The first mode that is named takes the place of the default one and drops its constraints.
@@ -126,4 +131,14 @@ model_sdc constraints/wimble_chest_shift.sdc $build_dir/views_shift.sdc
 read_sdc $build_dir/views_shift.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name wimble_chest_shift_$corner -cell_name $top $handoff/wimble_chest_shift_$corner.lib
-timing_report $handoff/timing_shift_$corner.rpt
+timing_report $handoff/timing_shift_$corner.rpt "wimble_chest, both grades: scan shift mode, scan_clk 40 ns, $corner"
+
+# functional model of the 120 MHz grade
+# The same layout at 8.333 ns. Its arcs are those of the 108 MHz model; the library carries the
+# grade's name, and its report the grade's slack.
+set_mode func_120
+model_sdc constraints/wimble_chest_func_120.sdc $build_dir/views_func_120.sdc
+read_sdc $build_dir/views_func_120.sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name wimble_chest_120_$corner -cell_name $top $handoff/wimble_chest_120_$corner.lib
+timing_report $handoff/timing_func_120_$corner.rpt "wimble_chest_120, 120 MHz grade: functional mode, core_clk 8.333 ns, $corner"

@@ -67,7 +67,7 @@ foreach sdc {wimble_chest_flow.sdc wimble_chest_common.sdc} {
 }
 set here [pwd]
 cd $handoff
-foreach mode {func shift} {
+foreach mode {func shift func_120} {
   check constraints/wimble_chest_$mode.sdc {
     if {!$linked} { error "no netlist to read it against" }
     read_sdc -mode $mode $view_path
@@ -103,7 +103,7 @@ check wimble_chest.lef {
 
 # timing models
 foreach corner $corners {
-  foreach library [list wimble_chest_$corner wimble_chest_shift_$corner] {
+  foreach library [list wimble_chest_$corner wimble_chest_shift_$corner wimble_chest_120_$corner] {
     check $library.lib {
       read_liberty $view_path
       if {[llength [get_lib_cells -quiet $library/$top]] != 1} {
@@ -113,30 +113,36 @@ foreach corner $corners {
   }
 }
 
-# IR drop
-check ir.txt {
-  set channel [open $view_path]
-  set text [read $channel]
-  close $channel
-  foreach rail [list $power_net $ground_net] {
-    if {![regexp "Net +: $rail\n(?:\[^\n\]*\n)*?Percentage drop +: (\\S+) %" $text -> drop]} {
-      error "no drop of $rail"
+# IR drop, at the power of each grade
+foreach report {ir.txt ir_120.txt} {
+  check $report {
+    set channel [open $view_path]
+    set text [read $channel]
+    close $channel
+    foreach rail [list $power_net $ground_net] {
+      if {![regexp "Net +: $rail\n(?:\[^\n\]*\n)*?Percentage drop +: (\\S+) %" $text -> drop]} {
+        error "no drop of $rail"
+      }
     }
   }
 }
 
 # timing reports
-# Each report must end with the slack summary of both checks. Its figures are the layout
-# tool's own: sign-off's slack check judges the layout.
+# Each report must end with the worst slack and the slack summary of both checks, and no
+# slack may be negative. Its figures are the layout tool's own on the sign-off extraction
+# rules; sign-off's slack check judges the layout.
 foreach corner $corners {
-  foreach mode {func shift} {
+  foreach mode {func shift func_120} {
     check timing_${mode}_$corner.rpt {
       set channel [open $view_path]
       set text [read $channel]
       close $channel
-      foreach summary {{wns max} {tns max} {wns min} {tns min}} {
+      foreach summary {{worst slack max} {worst slack min} {wns max} {tns max} {wns min} {tns min}} {
         if {![regexp "(?n)^$summary (\\S+)" $text -> value] || ![string is double -strict $value]} {
           error "no $summary line"
+        }
+        if {$value < 0} {
+          error "$summary $value"
         }
       }
     }
