@@ -200,7 +200,7 @@ signoff-slack-120: $(FLOW_DIR)/finish.odb
 
 # Sign-off of A0 and of respin A1: the own checks of each layout, then one whole sign-off run
 # at a time, each recording its figures in runs/signoff.csv.
-# SIGNOFF_FLAGS adds options to both runs, such as -j 12.
+# SIGNOFF_FLAGS adds options to every sign-off run, such as -j 12.
 SIGNOFF_A1 = signoff run signoff/wimble_chest_a1.toml -D a0=$(FLOW_DIR) -D a1=$(A1_DIR)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-a0 signoff-a1 signoff-a0-120 signoff-a1-120 release check-packages
@@ -236,10 +236,10 @@ signoff-a1-120: check-packages $(FLOW_DIR)/finish.odb a1-cases a1-finish a1-synt
 # whatever the first one says.
 release: check-packages $(FLOW_DIR)/finish.odb a1-cases a1-finish a1-synth-eco
 	@status=0; \
-	$(SIGNOFF) --release --out build/signoff/release_a0 || status=1; \
-	$(SIGNOFF_A1) --release --out build/signoff/release_a1 || status=1; \
-	$(SIGNOFF_120) --release --out build/signoff/release_a0_120 || status=1; \
-	$(SIGNOFF_A1_120) --release --out build/signoff/release_a1_120 || status=1; \
+	$(SIGNOFF) --release $(SIGNOFF_FLAGS) --out build/signoff/release_a0 || status=1; \
+	$(SIGNOFF_A1) --release $(SIGNOFF_FLAGS) --out build/signoff/release_a1 || status=1; \
+	$(SIGNOFF_120) --release $(SIGNOFF_FLAGS) --out build/signoff/release_a0_120 || status=1; \
+	$(SIGNOFF_A1_120) --release $(SIGNOFF_FLAGS) --out build/signoff/release_a1_120 || status=1; \
 	exit $$status
 
 # The post-freeze RTL changes of release 1.2 proved sequentially equal to release 1.1's modules,
