@@ -538,4 +538,4 @@ on estimated wires, and the tree's buffers and levels.
      - 6,436
      - 0
      - 4,825,098
-     - the layout of release 1.2; sign-off figures in signoff.csv
+     - the layout of release 1.2; sign-off figures in signoff.csv; the last whole run, the views and the runs with the release bars in r54_release_1_2.rst

@@ -207,6 +207,58 @@ drop 1.33%. The frozen layers and cells hold, and the equivalence and rtl checks
 routed netlist against the patched RTL. The mutants check leaves 24 and 93, as
 at 120 MHz.
 
+A0 at 108 MHz with the release bars on r54 (release 1.2)
+--------------------------------------------------------
+
+``make release SIGNOFF_FLAGS="-j 12"``
+started at commit 483dc19 on the layout that ``make flow`` rebuilt from a fresh
+checkout (its DEF equal to the byte to the recorded run's), and ran
+``signoff run signoff/wimble_chest.toml -D layout=build/flow -D synthesis=build/synth
+--release -j 12 --out build/signoff/release_a0`` first: 4,274 s to its last
+check, the DRC check, which ended 2,349 s after the LVS check. Every figure equals
+the recorded run's, and the record check passes its 17 items::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        15 of 15 items passed, 19 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  coverage     3 of 3 items passed, 36 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  structure    6 of 6 items passed, 102 s
+   PASS  antenna      1 of 1 items passed, 214 s
+   PASS  crossings    3 of 3 items passed, 237 s
+   PASS  macros       11 of 11 items passed, 270 s
+   PASS  parasitics   3 of 3 items passed, 318 s
+   PASS  electrical   19 of 19 items passed, 320 s
+   PASS  slack        45 of 45 items passed, 330 s
+   PASS  corners      12 of 12 items passed, 354 s
+   PASS  equiv        6 of 6 items passed, 354 s
+   PASS  placement    4 of 4 items passed, 357 s
+   PASS  mutants      2 of 2 items passed, 360 s
+   PASS  exceptions   3 of 3 items passed, 634 s
+   PASS  constrained  19 of 19 items passed, 635 s
+   PASS  gatesim      24 of 24 items passed, 635 s
+   PASS  clocks       10 of 10 items passed, 636 s
+   PASS  sdc          20 of 20 items passed, 637 s
+   PASS  power        3 of 3 items passed, 824 s
+   PASS  ir           2 of 2 items passed, 1022 s
+   PASS  routing      5 of 5 items passed, 1292 s
+   PASS  rtl          7 of 7 items passed, 1363 s
+   PASS  lvs          11 of 11 items passed, 1925 s
+   PASS  drc          3 of 3 items passed, 4274 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=91667 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1877e+06 wire_length_um=5.0338e+06 power_mw=194.79 period_ns=9.259 setup_slack_ns=0.95474 hold_slack_ns=0.06419 timed_endpoints=75147 exceptions=8 excepted_endpoints=1152 max_delays_ns=49.259
+   SIGNOFF PASS wimble_chest: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Figures: setup +0.955 ns at ss and hold +0.064 ns at ff at 9.259 ns, 91,667
+cells, ``power_mw`` 194.79 mW on the workload at 9.259 ns (estimate), within 199
+mW.
+
 A0: ``wimble_chest`` on r33
 ---------------------------
 

@@ -16,12 +16,10 @@ pilot-failure bit to the status word.
 
 **Status: release 1.2 on layout r54.** The flow now builds one layout for both
 grades, r54, at the 120 MHz grade's 8.333 ns, and A1 on it by the same
-metal-only ECO. The whole sign-off runs of A0 and A1 at 8.333 ns
-(`wimble_chest_120`, `wimble_chest_120-a1`) and of A0 at 108 MHz
-(`wimble_chest`) end in SIGNOFF PASS with nothing listed as open, each
-recorded in `runs/signoff.csv`; A1 at 108 MHz passed sign-off's slack, clocks,
-electrical and power groups, but its whole run was not made, and no level has
-had its run with the release bars yet. On the workload sign-off estimates
+metal-only ECO. The whole sign-off runs of all four levels, A0 and A1 at
+8.333 ns (`wimble_chest_120`, `wimble_chest_120-a1`) and at 9.259 ns
+(`wimble_chest`, `wimble_chest-a1`), end in SIGNOFF PASS with nothing listed
+as open, each recorded in `runs/signoff.csv`. With the release bars (`make release`), `wimble_chest` ends in SIGNOFF PASS, every figure equal to the record; the runs of `wimble_chest-a1`, `wimble_chest_120`, `wimble_chest_120-a1` had not ended at this commit. On the workload sign-off estimates
 212.24 mW (A0) and 212.29 mW (A1) at 120 MHz, under the grade's 217 mW, and
 194.79 mW and 194.83 mW at 108 MHz, under 199 mW. The clock tree's aims for
 the grade, a mean latency of 3.5 ns and 0.20 ns of skew, are not met. See
@@ -40,7 +38,7 @@ whole runs are kept in `runs/signoff.csv` with short excerpts in
 - 1.1: A0 on r33 recorded at commit 635bb42 and released at 6779f49;
   A1 on r33 recorded at bf2a415 and released at bf2a415. Their rows are kept
   as `wimble_chest-release-1.1` and `wimble_chest-a1-release-1.1`.
-- 1.2: A0 at 120 MHz (`wimble_chest_120`) on r54 recorded at commit c10764e, A1 at 120 MHz (`wimble_chest_120-a1`) at 70ca89a, and A0 at 108 MHz (`wimble_chest`) at 62f6bbc, all from whole runs started after 947f1ce, whose CI dry run rebuilt r54 and its A1 to the byte. A1 at 108 MHz has sign-off's slack, clocks, electrical and power groups only (`--only`).
+- 1.2: A0 at 120 MHz (`wimble_chest_120`) on r54 recorded at commit c10764e, A1 at 120 MHz (`wimble_chest_120-a1`) at 70ca89a, A0 at 108 MHz (`wimble_chest`) at 62f6bbc and A1 at 108 MHz (`wimble_chest-a1`) at bc7ec50, all from whole runs started after 947f1ce, whose CI dry run rebuilt r54 and its A1 to the byte (`runs/r54_release_1_2.rst`).
 
 Figures at the slow corner that touch the SRAMs, and the power and IR figures,
 are estimates, because the macros have typical timing and power views only.
@@ -54,18 +52,18 @@ are estimates, because the macros have typical timing and power views only.
 | Throughput | 364 beats per 864-cycle symbol period | 364 cycles | 364 cycles | 364 cycles | 364 cycles | 364 cycles | 364 cycles | bench, workload |
 | Die area | at most 5,770,000 um2, about 2:1 | 3387.44 x 1700.00 um (1.99:1) | the same | the same | the same | the same | the same | sign-off goals |
 | Utilization | 55% at the start of placement | 54.6% | unchanged | 57.1% | unchanged | 57.1% | unchanged | `make check-floorplan` (55% +- 3 points) |
-| Size | about 84,000 cells | 83,201 | 83,263 | 91,667 | 91,701 (the netlist of the 120 MHz run) | 91,667 | 91,701 | sign-off runs |
+| Size | about 84,000 cells | 83,201 | 83,263 | 91,667 | 91,701 | 91,667 | 91,701 | sign-off runs |
 | Port-register skew | within 2% of the period or 300 ps of the mean arrival (500 ps with macros) | 0.22 ns | 0.22 ns | 0.32 ns | 0.32 ns | 0.32 ns | 0.32 ns | sign-off runs |
 | Clock tree at ss | none | mean 4.25 ns, skew 0.36 ns, slew 122 ps | the same | mean 4.72 ns, skew 0.96 ns, slew 128 ps | the same | the same | the same | sign-off runs |
-| Static IR drop | 3% per rail | 1.28% | 1.28% | 1.33% | not run at 108 MHz | 1.47% | 1.47% | sign-off runs, workload at the grade's period |
+| Static IR drop | 3% per rail | 1.28% | 1.28% | 1.33% | 1.33% | 1.47% | 1.47% | sign-off runs, workload at the grade's period |
 | Power | 199 mW at 108 MHz and 217 mW at 120 MHz for release 1.2 (none in the specification) | 190.56 mW | 190.60 mW | 194.79 mW | 194.83 mW | 212.24 mW | 212.29 mW | sign-off runs, workload at the grade's period |
 | Routing layers | met1 to met4, met5 for supply only | met1 to met4, no router violation | the same | met1 to met4, no router violation | the same | the same | the same | sign-off runs |
-| Antennas, DRC, LVS | clean | clean | clean | clean | not run at 108 MHz; the same GDS is clean at 120 MHz | clean | clean | sign-off runs |
+| Antennas, DRC, LVS | clean | clean | clean | clean | clean | clean | clean | sign-off runs |
 | Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 2.50%, reach met; three respin groups | 60 spares used | 2.50%, reach met; three respin groups | 58 spares used | the same | the same | `make check-spares`; A1's ECO |
-| Equivalence | routed netlist equal to the RTL | equal (own proof and sign-off) | equal to the patched RTL | equal (own proof and sign-off) | equal to the patched RTL (own proof; sign-off's run at 120 MHz) | equal (own proof and sign-off) | equal to the patched RTL (own proof and sign-off) | `make equiv`, `make a1-equiv`, sign-off runs |
+| Equivalence | routed netlist equal to the RTL | equal (own proof and sign-off) | equal to the patched RTL | equal (own proof and sign-off) | equal to the patched RTL (own proof and sign-off) | equal (own proof and sign-off) | equal to the patched RTL (own proof and sign-off) | `make equiv`, `make a1-equiv`, sign-off runs |
 | Metal-only respin | A1 changes only mcon, met1 to met4 and via1 to via3 | | XOR empty on the other layers | | XOR empty on the other layers | | the same | `make xor` |
-| A1 bench | the verification plan's A1 cases, every A0 stimulus on the A1 model | | 18 of 18, 12 runs in sign-off's A1 bench | | 18 of 18 (`scripts/a1_bench.sh` in CI); stalls and back_to_back on A1's netlists not run on r54 | | the same | `scripts/a1_bench.sh`, sign-off runs |
-| Verdict | SIGNOFF PASS | 29 checks; 30 with the release bars | 30 checks; 31 with the release bars | SIGNOFF PASS, 29 checks | no whole run: slack, clocks, electrical and power pass (`--only`) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | sign-off runs |
+| A1 bench | the verification plan's A1 cases, every A0 stimulus on the A1 model | | 18 of 18, 12 runs in sign-off's A1 bench | | 18 of 18 (`scripts/a1_bench.sh` in CI); stalls and back_to_back pass on A1's synthesized and routed netlists (`make a1-gate-bench`) | | the same | `scripts/a1_bench.sh`, `make a1-gate-bench`, sign-off runs |
+| Verdict | SIGNOFF PASS | 29 checks; 30 with the release bars | 30 checks; 31 with the release bars | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | sign-off runs |
 
 A1's synthesized netlist for sign-off is A0's, with the fan-in cones of the 15
 registers that the respin changes taken from a synthesis of the patched RTL
@@ -107,7 +105,7 @@ gives the table by group, by unit and cell kind, and the clock tree of each run.
 Release 1.2's layout r54, synthesized and laid out for 8.333 ns, has 91,667
 cells against r33's 83,201. On the workload at 8.333 ns sign-off estimates
 212.24 mW (macro 60.94, sequential 70.47, clock 38.77 and combinational
-42.06 mW), within the grade's 217 mW; at 9.259 ns it estimates 194.79 mW for A0 and 194.83 mW for A1 (a run of the power group alone), within 199 mW. Synthesis at the shorter period costs about 4 mW at 108 MHz against r33's 190.56 mW.
+42.06 mW), within the grade's 217 mW; at 9.259 ns it estimates 194.79 mW for A0 and 194.83 mW for A1, within 199 mW. Synthesis at the shorter period costs about 4 mW at 108 MHz against r33's 190.56 mW.
 
 The SRAMs' share rests on their typical Liberty views, which charge each port
 on every clock edge: with the macro group at r22's figure, r33 would read
@@ -195,7 +193,7 @@ of r37, and `doc/clock_tree_r34.png` the builder's first levels at r34.
 |---|---|---|---|---|
 | 1.0 | 51565ad | r22, 233.81 mW | on r22, 233.85 mW | `git checkout 51565ad`, install pytest (that commit's README does not name it; A1's bench needs it), then `make signoff` and `make release` as that commit's README says |
 | 1.1 | 91b2522 | r33, 190.56 mW | on r33, 190.60 mW | `make signoff`, then `make release` |
-| 1.2 (not yet run with the release bars) | 62f6bbc | r54: 212.24 mW at 120 MHz, 194.79 mW at 108 MHz | on r54: 212.29 mW at 120 MHz, 194.83 mW at 108 MHz | `make signoff`, then `make release` |
+| 1.2 (release runs not all ended) | 62f6bbc | r54: 212.24 mW at 120 MHz, 194.79 mW at 108 MHz | on r54: 212.29 mW at 120 MHz, 194.83 mW at 108 MHz | `make signoff`, then `make release` |
 
 Each release is named by its commit; no tag is part of what lands on the main
 branch. `runs/signoff.csv` keeps release 1.0's rows under the names
@@ -209,6 +207,17 @@ Release 1.1's runs with the release bars:
 | A0, `signoff/wimble_chest.toml` | on r33, commit 6779f49, 2,600 s of wall time | SIGNOFF PASS, 30 checks, every figure equal to the record |
 | A1, `signoff/wimble_chest_a1.toml` | on A1 built on r33, commit bf2a415, 1,989 s of wall time | SIGNOFF PASS, 31 checks, every figure equal to the record |
 
+Release 1.2's runs with the release bars, by `make release SIGNOFF_FLAGS="-j 12"`
+at commit 483dc19 on the layouts that `make flow` and `make a1-finish` built
+from a fresh checkout, equal to the byte to those of the recorded runs
+(`runs/r54_release_1_2.rst`):
+
+| Level | Release run | Verdict |
+|---|---|---|
+| A0 at 108 MHz, `signoff/wimble_chest.toml` | on r54, 4,274 s to the last check | SIGNOFF PASS, 30 checks, every figure equal to the record |
+| A1 at 108 MHz, `signoff/wimble_chest_a1.toml` | on A1 built on r54, not ended at this commit | |
+| A0 at 120 MHz, `signoff/wimble_chest_120.toml` | on r54, not ended at this commit | |
+| A1 at 120 MHz, `signoff/wimble_chest_120_a1.toml` | on A1 built on r54, not ended at this commit | |
 Besides power, release 1.1 fixes these points of release 1.0:
 
 - The SRAMs' read-data pins get the diffusion area of their output drivers,
@@ -224,18 +233,17 @@ Besides power, release 1.1 fixes these points of release 1.0:
 
 ## What is open
 
-- A1 at 108 MHz (`wimble_chest-a1`) has no whole sign-off run on r54: its
-  slack, clocks, electrical and power groups pass (`--only`), and
-  `runs/signoff.csv` still holds release 1.1's figures under that name.
-- None of the four levels has had its run with the release bars on r54
-  (`make release`), so release 1.2 rests on the whole runs alone.
-- Of the own checks that `make signoff` runs, r54 and its A1 had those of CI:
-  the floorplan, spare and scan checks, equivalence, A1's ECO, equivalence,
-  XOR and RTL bench. `make a1-gate-bench` was not run on r54.
+- `make signoff` was not run as one make target for release 1.2: its whole
+  runs and own checks were made one by one on the layouts in `build/r54` and
+  `build/a1_r54`, with the same commands given (`runs/r54_release_1_2.rst`,
+  and `runs/r40_grade120_closure.rst` for the first three whole runs);
+  `scripts/a1_bench.sh` and the floorplan, spare, scan and equivalence checks
+  ran in the CI dry run of 947f1ce on the same layouts. `make release` was run
+  as a make target.
+- The runs with the release bars of `wimble_chest-a1`, `wimble_chest_120`, `wimble_chest_120-a1` had not ended at this
+  commit (`runs/r54_release_1_2.rst`).
 - A1's level reads `build/a1/tree` and `build/a1/cases` by their fixed paths,
   so a run with another `A1_DIR` needs `make a1-tree a1-cases` first.
-- The hand-off views (`make views`) were not rebuilt on r54, and their timing
-  reports do not yet name the grade that each is for.
 - The clock tree's aims for the 120 MHz grade, a mean latency of 3.5 ns and
   0.20 ns of skew at ss, are not met (4.96 ns and 1.01 ns on r54); see
   [Clock tree](#clock-tree).
@@ -279,7 +287,7 @@ that a clean clone starts with it empty.
 | `make flow` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, three ECO rounds and GDS under `build/flow` |
 | `make a1-finish` | respin A1: the patched tree, its synthesis, the metal-only ECO on A0's routed database, and its GDS under `build/a1` |
 | `make xor` | the layout XOR of A1 against A0 on every layer but mcon, met1 to met4 and via1 to via3 |
-| `make views` | the hand-off views of A0 and A1: GDS, LEF, Liberty and SPEF per corner, netlist, SDC, timing reports, IR report, and A1's XOR |
+| `make views` | the hand-off views of A0 and A1 for both grades: GDS, LEF, netlist, SDC, SPEF per corner, Liberty and timing reports per corner and grade (and for scan shift), the IR report of each grade, and A1's XOR; each view read back (integration notes, Views) |
 | `make signoff` | the own checks and the whole sign-off runs of A0 and A1 at 108 MHz, then those of the 120 MHz grade, each run recorded in `runs/signoff.csv` |
 | `make release` | the four levels' sign-off runs with the release bars, after `make signoff` |
 | `make signoff-slack-120` | sign-off's slack and electrical groups of the 120 MHz grade on the flow's layout |
