@@ -107,9 +107,9 @@ into its own folder under ``build/signoff``. The excerpts are in
      - 4,274 s
    * - ``wimble_chest-a1``
      - ``release_a1``
-     - not ended at this commit
-     - 
-     - 
+     - SIGNOFF PASS, 31 passed
+     - 17 of 17 figures equal to the recorded run's
+     - 4,582 s
    * - ``wimble_chest_120``
      - ``release_a0_120``
      - not ended at this commit
