@@ -19,7 +19,7 @@ grades, r54, at the 120 MHz grade's 8.333 ns, and A1 on it by the same
 metal-only ECO. The whole sign-off runs of all four levels, A0 and A1 at
 8.333 ns (`wimble_chest_120`, `wimble_chest_120-a1`) and at 9.259 ns
 (`wimble_chest`, `wimble_chest-a1`), end in SIGNOFF PASS with nothing listed
-as open, each recorded in `runs/signoff.csv`. With the release bars (`make release`), `wimble_chest` ends in SIGNOFF PASS, every figure equal to the record; the runs of `wimble_chest_120`, `wimble_chest_120-a1` had not ended at this commit. On the workload sign-off estimates
+as open, each recorded in `runs/signoff.csv`. With the release bars (`make release`), `wimble_chest` and `wimble_chest-a1` end in SIGNOFF PASS, every figure equal to the record; the runs of `wimble_chest_120`, `wimble_chest_120-a1` had not ended at this commit. On the workload sign-off estimates
 212.24 mW (A0) and 212.29 mW (A1) at 120 MHz, under the grade's 217 mW, and
 194.79 mW and 194.83 mW at 108 MHz, under 199 mW. The clock tree's aims for
 the grade, a mean latency of 3.5 ns and 0.20 ns of skew, are not met. See
