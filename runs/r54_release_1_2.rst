@@ -112,9 +112,9 @@ into its own folder under ``build/signoff``. The excerpts are in
      - 4,582 s
    * - ``wimble_chest_120``
      - ``release_a0_120``
-     - not ended at this commit
-     - 
-     - 
+     - SIGNOFF PASS, 30 passed
+     - 17 of 17 figures equal to the recorded run's
+     - 4,464 s
    * - ``wimble_chest_120-a1``
      - ``release_a1_120``
      - not ended at this commit

@@ -310,6 +310,55 @@ Figures: setup +0.955 ns at ss and hold +0.064 ns at ff at 9.259 ns, 91,701
 cells, ``power_mw`` 194.83 mW on the workload at 9.259 ns (estimate), within 199
 mW. The frozen layers and cells hold.
 
+A0 at 120 MHz with the release bars on r54 (release 1.2)
+--------------------------------------------------------
+
+``signoff run signoff/wimble_chest_120.toml -D layout=build/flow -D synthesis=build/synth --release -j 12 --out build/signoff/release_a0_120``
+the third run of the same ``make release`` at commit 483dc19, on the layout of
+the first: 4,464 s to its last check, the DRC check. Every figure equals the
+recorded run's, and the record check passes its 17 items::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 22 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  coverage     3 of 3 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 83 s
+   PASS  structure    6 of 6 items passed, 126 s
+   PASS  macros       11 of 11 items passed, 216 s
+   PASS  antenna      1 of 1 items passed, 232 s
+   PASS  crossings    3 of 3 items passed, 284 s
+   PASS  parasitics   3 of 3 items passed, 369 s
+   PASS  electrical   19 of 19 items passed, 371 s
+   PASS  slack        45 of 45 items passed, 384 s
+   PASS  mutants      2 of 2 items passed, 390 s
+   PASS  equiv        6 of 6 items passed, 406 s
+   PASS  corners      12 of 12 items passed, 414 s
+   PASS  placement    4 of 4 items passed, 414 s
+   PASS  gatesim      24 of 24 items passed, 700 s
+   PASS  exceptions   3 of 3 items passed, 701 s
+   PASS  constrained  19 of 19 items passed, 703 s
+   PASS  clocks       10 of 10 items passed, 703 s
+   PASS  sdc          20 of 20 items passed, 704 s
+   PASS  power        3 of 3 items passed, 881 s
+   PASS  ir           2 of 2 items passed, 1092 s
+   PASS  routing      5 of 5 items passed, 1308 s
+   PASS  rtl          7 of 7 items passed, 1413 s
+   PASS  lvs          11 of 11 items passed, 2204 s
+   PASS  drc          3 of 3 items passed, 4464 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=91667 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1877e+06 wire_length_um=5.0338e+06 power_mw=212.24 period_ns=8.333 setup_slack_ns=0.028739 hold_slack_ns=0.06419 timed_endpoints=75147 exceptions=8 excepted_endpoints=1152 max_delays_ns=48.333
+   SIGNOFF PASS wimble_chest_120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Figures: setup +0.029 ns at ss and hold +0.064 ns at ff at 8.333 ns, 91,667
+cells, ``power_mw`` 212.24 mW on the workload at 8.333 ns (estimate), within 217
+mW.
+
 A0: ``wimble_chest`` on r33
 ---------------------------
 
