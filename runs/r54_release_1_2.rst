@@ -117,6 +117,6 @@ into its own folder under ``build/signoff``. The excerpts are in
      - 4,464 s
    * - ``wimble_chest_120-a1``
      - ``release_a1_120``
-     - not ended at this commit
-     - 
-     - 
+     - SIGNOFF PASS, 31 passed
+     - 17 of 17 figures equal to the recorded run's
+     - 4,802 s

@@ -359,6 +359,56 @@ Figures: setup +0.029 ns at ss and hold +0.064 ns at ff at 8.333 ns, 91,667
 cells, ``power_mw`` 212.24 mW on the workload at 8.333 ns (estimate), within 217
 mW.
 
+A1 at 120 MHz with the release bars on A1 built on r54 (release 1.2)
+--------------------------------------------------------------------
+
+``signoff run signoff/wimble_chest_120_a1.toml -D a0=build/flow -D a1=build/a1 --release -j 12 --out build/signoff/release_a1_120``
+the last run of the same ``make release`` at commit 483dc19, on the A1 of the
+second: 4,802 s to its last check, the DRC check. Every figure equals the
+recorded run's, and the record check passes its 17 items. ``make release``
+ended with status 0::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 22 s
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  coverage     3 of 3 items passed, 119 s
+   PASS  grid         7 of 7 items passed, 127 s
+   PASS  structure    6 of 6 items passed, 151 s
+   PASS  macros       11 of 11 items passed, 280 s
+   PASS  antenna      1 of 1 items passed, 332 s
+   PASS  crossings    3 of 3 items passed, 363 s
+   PASS  parasitics   3 of 3 items passed, 435 s
+   PASS  electrical   19 of 19 items passed, 436 s
+   PASS  mutants      2 of 2 items passed, 449 s
+   PASS  slack        45 of 45 items passed, 451 s
+   PASS  corners      12 of 12 items passed, 471 s
+   PASS  placement    4 of 4 items passed, 536 s
+   PASS  equiv        6 of 6 items passed, 549 s
+   PASS  gatesim      24 of 24 items passed, 719 s
+   PASS  exceptions   3 of 3 items passed, 760 s
+   PASS  constrained  19 of 19 items passed, 761 s
+   PASS  clocks       10 of 10 items passed, 763 s
+   PASS  sdc          20 of 20 items passed, 765 s
+   PASS  frozen       9 of 9 items passed, 916 s
+   PASS  power        3 of 3 items passed, 1109 s
+   PASS  ir           2 of 2 items passed, 1323 s
+   PASS  routing      5 of 5 items passed, 1446 s
+   PASS  rtl          7 of 7 items passed, 1840 s
+   PASS  lvs          11 of 11 items passed, 2371 s
+   PASS  drc          3 of 3 items passed, 4802 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_latency_cycles=9 bench_symbol_cycles=364 synth_cells=91701 die_area_um2=5.7586e+06 core_area_um2=5.7047e+06 cell_area_um2=1.1877e+06 wire_length_um=5.0384e+06 power_mw=212.29 period_ns=8.333 setup_slack_ns=0.028741 hold_slack_ns=0.064189 timed_endpoints=75173 exceptions=8 excepted_endpoints=1154 max_delays_ns=48.333
+   SIGNOFF PASS wimble_chest_120-a1: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures: setup +0.029 ns at ss and hold +0.064 ns at ff at 8.333 ns, 91,701
+cells, ``power_mw`` 212.29 mW on the workload at 8.333 ns (estimate), within 217
+mW. The frozen layers and cells hold.
+
 A0: ``wimble_chest`` on r33
 ---------------------------
 

@@ -19,7 +19,7 @@ grades, r54, at the 120 MHz grade's 8.333 ns, and A1 on it by the same
 metal-only ECO. The whole sign-off runs of all four levels, A0 and A1 at
 8.333 ns (`wimble_chest_120`, `wimble_chest_120-a1`) and at 9.259 ns
 (`wimble_chest`, `wimble_chest-a1`), end in SIGNOFF PASS with nothing listed
-as open, each recorded in `runs/signoff.csv`. With the release bars (`make release`), `wimble_chest` and `wimble_chest-a1` and `wimble_chest_120` end in SIGNOFF PASS, every figure equal to the record; the runs of `wimble_chest_120-a1` had not ended at this commit. On the workload sign-off estimates
+as open, each recorded in `runs/signoff.csv`. The runs with the release bars of all four levels (`make release`) end in SIGNOFF PASS too, every figure equal to the record. On the workload sign-off estimates
 212.24 mW (A0) and 212.29 mW (A1) at 120 MHz, under the grade's 217 mW, and
 194.79 mW and 194.83 mW at 108 MHz, under 199 mW. The clock tree's aims for
 the grade, a mean latency of 3.5 ns and 0.20 ns of skew, are not met. See
@@ -63,7 +63,7 @@ are estimates, because the macros have typical timing and power views only.
 | Equivalence | routed netlist equal to the RTL | equal (own proof and sign-off) | equal to the patched RTL | equal (own proof and sign-off) | equal to the patched RTL (own proof and sign-off) | equal (own proof and sign-off) | equal to the patched RTL (own proof and sign-off) | `make equiv`, `make a1-equiv`, sign-off runs |
 | Metal-only respin | A1 changes only mcon, met1 to met4 and via1 to via3 | | XOR empty on the other layers | | XOR empty on the other layers | | the same | `make xor` |
 | A1 bench | the verification plan's A1 cases, every A0 stimulus on the A1 model | | 18 of 18, 12 runs in sign-off's A1 bench | | 18 of 18 (`scripts/a1_bench.sh` in CI); stalls and back_to_back pass on A1's synthesized and routed netlists (`make a1-gate-bench`) | | the same | `scripts/a1_bench.sh`, `make a1-gate-bench`, sign-off runs |
-| Verdict | SIGNOFF PASS | 29 checks; 30 with the release bars | 30 checks; 31 with the release bars | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 30 checks; 31 with the release bars | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 30 checks | sign-off runs |
+| Verdict | SIGNOFF PASS | 29 checks; 30 with the release bars | 30 checks; 31 with the release bars | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 30 checks; 31 with the release bars | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 30 checks; 31 with the release bars | sign-off runs |
 
 A1's synthesized netlist for sign-off is A0's, with the fan-in cones of the 15
 registers that the respin changes taken from a synthesis of the patched RTL
@@ -193,7 +193,7 @@ of r37, and `doc/clock_tree_r34.png` the builder's first levels at r34.
 |---|---|---|---|---|
 | 1.0 | 51565ad | r22, 233.81 mW | on r22, 233.85 mW | `git checkout 51565ad`, install pytest (that commit's README does not name it; A1's bench needs it), then `make signoff` and `make release` as that commit's README says |
 | 1.1 | 91b2522 | r33, 190.56 mW | on r33, 190.60 mW | `make signoff`, then `make release` |
-| 1.2 (release runs not all ended) | 62f6bbc | r54: 212.24 mW at 120 MHz, 194.79 mW at 108 MHz | on r54: 212.29 mW at 120 MHz, 194.83 mW at 108 MHz | `make signoff`, then `make release` |
+| 1.2 | 62f6bbc | r54: 212.24 mW at 120 MHz, 194.79 mW at 108 MHz | on r54: 212.29 mW at 120 MHz, 194.83 mW at 108 MHz | `make signoff`, then `make release` |
 
 Each release is named by its commit; no tag is part of what lands on the main
 branch. `runs/signoff.csv` keeps release 1.0's rows under the names
@@ -217,7 +217,7 @@ from a fresh checkout, equal to the byte to those of the recorded runs
 | A0 at 108 MHz, `signoff/wimble_chest.toml` | on r54, 4,274 s to the last check | SIGNOFF PASS, 30 checks, every figure equal to the record |
 | A1 at 108 MHz, `signoff/wimble_chest_a1.toml` | on A1 built on r54, 4,582 s to the last check | SIGNOFF PASS, 31 checks, every figure equal to the record |
 | A0 at 120 MHz, `signoff/wimble_chest_120.toml` | on r54, 4,464 s to the last check | SIGNOFF PASS, 30 checks, every figure equal to the record |
-| A1 at 120 MHz, `signoff/wimble_chest_120_a1.toml` | on A1 built on r54, not ended at this commit | |
+| A1 at 120 MHz, `signoff/wimble_chest_120_a1.toml` | on A1 built on r54, 4,802 s to the last check | SIGNOFF PASS, 31 checks, every figure equal to the record |
 Besides power, release 1.1 fixes these points of release 1.0:
 
 - The SRAMs' read-data pins get the diffusion area of their output drivers,
@@ -240,8 +240,6 @@ Besides power, release 1.1 fixes these points of release 1.0:
   `scripts/a1_bench.sh` and the floorplan, spare, scan and equivalence checks
   ran in the CI dry run of 947f1ce on the same layouts. `make release` was run
   as a make target.
-- The runs with the release bars of `wimble_chest_120-a1` had not ended at this
-  commit (`runs/r54_release_1_2.rst`).
 - A1's level reads `build/a1/tree` and `build/a1/cases` by their fixed paths,
   so a run with another `A1_DIR` needs `make a1-tree a1-cases` first.
 - The clock tree's aims for the 120 MHz grade, a mean latency of 3.5 ns and
