@@ -193,7 +193,7 @@ of r37, and `doc/clock_tree_r34.png` the builder's first levels at r34.
 |---|---|---|---|---|
 | 1.0 | 51565ad | r22, 233.81 mW | on r22, 233.85 mW | `git checkout 51565ad`, install pytest (that commit's README does not name it; A1's bench needs it), then `make signoff` and `make release` as that commit's README says |
 | 1.1 | 91b2522 | r33, 190.56 mW | on r33, 190.60 mW | `make signoff`, then `make release` |
-| 1.2 | 62f6bbc | r54: 212.24 mW at 120 MHz, 194.79 mW at 108 MHz | on r54: 212.29 mW at 120 MHz, 194.83 mW at 108 MHz | `make signoff`, then `make release` |
+| 1.2 | f5573f7 | r54: 212.24 mW at 120 MHz, 194.79 mW at 108 MHz | on r54: 212.29 mW at 120 MHz, 194.83 mW at 108 MHz | `make signoff`, then `make release` |
 
 Each release is named by its commit; no tag is part of what lands on the main
 branch. `runs/signoff.csv` keeps release 1.0's rows under the names
