@@ -17,7 +17,8 @@ Parameters
    * - ``LANES``
      - 4 (default) or 2
      - Equalizer lanes. 3 and any other value stop elaboration, because four
-       antennas do not share three lanes evenly.
+       antennas do not share three lanes evenly. The define ``WC_LANES`` sets
+       the default, which the two-lane derivative ``wimble_chest_l2`` takes.
 
 Ports
 -----
@@ -253,7 +254,10 @@ Where requests meet
        configuration beat (11 or less with two lanes) is in the next word.
    * - A decoder stall and the credit pool
      - ``fft_ready`` falls once the pool is empty and stays low for as many
-       cycles as the stall; the queue never overflows.
+       cycles as the stall; the queue never overflows. With two lanes
+       ``fft_ready`` is never high at two edges in a row, and a stall of ``s``
+       cycles holds it low for at most ``s + 1`` cycles, exactly ``s + 1`` at
+       full rate (specification, Two-lane derivative).
    * - A read and a write of one SRAM address in one cycle
      - Never happens; the specification, Memories, shows why.
    * - Symbol store bank of a channel

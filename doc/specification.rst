@@ -707,3 +707,108 @@ The accept register's input had 0.44 ns of setup slack at the slow corner in
 the r10 sign-off, and the flag's set comes from the same comparison, so the
 multiplexer, the flag and its gates must stand in the spare cluster beside the
 accept register.
+
+Two-lane derivative
+-------------------
+
+``wimble_chest_l2`` is the same block built with ``LANES = 2``. It has the
+same function, ports, memories, modes and constraints, runs at 108 MHz, and
+stands on an outline of its own. The lane count is set by the define
+``WC_LANES`` (2), which gives ``LANES`` its default, so that the derivative
+builds from the sources with no parameter override. Respin A1 on it makes
+the same two changes by the same metal-only rules.
+
+Each lane serves antennas ``l`` and ``l + 2`` on alternate cycles, so a beat
+takes two cycles and a symbol period at full load has 728 busy cycles of 864.
+The first synthesis of the derivative counted 64,312 cells at 9.259 ns (run
+l2-r01) against 91,667 for the four-lane layout r54 at 8.333 ns. The
+requirements' estimate, a third below 84,000 or about 56,000 cells, is
+corrected to about 64,000 for the derivative. The lanes hold 38% of the
+cells and the smoothing units 43%.
+
+Ports at two lanes
+~~~~~~~~~~~~~~~~~~
+
+The latency L is 10 edges. A beat accepted at edge ``t`` appears at the
+output register at edge ``t + 10`` whenever the queue in front of the decoder
+is empty.
+
+``fft_ready`` is never high at two edges in a row. It first rises two edges
+after the synchronized release, as with four lanes, and while credits remain
+it is high at every other edge, whether or not a beat is offered. The credit
+pool holds 7 credits, because the round trip is 14 cycles and a lane pair
+takes one beat every other cycle. With ``dec_ready`` held high the pool never
+runs dry, so ``fft_ready`` alternates high and low from its first rise.
+
+A decoder stall of ``s`` cycles (cycles with ``dec_valid`` high and
+``dec_ready`` low) shows at ``fft_ready`` once the pool runs dry. It then
+holds ``fft_ready`` low for at most ``s + 1`` cycles in a row: the ``s``
+cycles of the stall and the low cycle of the alternation that follows every
+high one. At full rate, with a beat offered at every high edge, a stall that
+reaches ``fft_ready`` holds it low for exactly ``s + 1`` cycles. A low run of
+one cycle is the alternation and needs no stall. Beats accepted after the run
+leave at ``t + 10`` again, and beats that were inside during the stall leave
+up to ``s`` cycles late. The queue's 16 entries still exceed the pool.
+
+Pipeline at two lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+Both crossings take one more cycle, and the return path two. The forward
+path's stages after acceptance at edge ``t`` are:
+
+.. list-table:: Forward path (two lanes)
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Work
+   * - t
+     - west input register
+     - beat captured, as with four lanes
+   * - t+1, t+2
+     - every macro
+     - addresses latched, read data registered beside each macro
+   * - t+3 to t+5
+     - lane
+     - the two multiply stages, antenna ``l + 2`` one cycle behind antenna ``l``
+   * - t+6
+     - centre
+     - lane products aligned to ``xmin`` and registered after the crossing
+   * - t+7
+     - centre
+     - antenna sums ``z`` and ``Q``
+   * - t+8, t+9
+     - centre
+     - ``QT``, levels and distances; decisions leave for the lanes and the
+       decision memory at t+9
+   * - t+10
+     - east output register
+     - soft values, the head of the queue
+
+The raw estimate is formed by t+14, the validation products by t+16, the
+accept register loads at t+20, and the smoothing units take the accept bit at
+t+21. The estimate write trails the acceptance of beat ``k + 2`` by D = 28
+cycles (Memories). Combine registers ``Q`` at stage 7 and forms a status
+beat's word at stage 9.
+
+Respin A1 at two lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+A1's registers move with the stages. The power flag ``Q < 1024`` is
+registered at stage 8 (``u_combine.power_low``) and carried by eleven
+registers (``u_validate.power_low_pipe[9]`` to ``[19]``) to the accept
+register at stage 20, so the change takes 12 spare scan flops for the power
+term and one for the pilot-failure bit. The pilot subcarrier is decoded from
+antenna 1's smoothing tag at stage 19. The pilot-failure bit is set at
+``t_d + 20`` and sampled and cleared at ``t_s + 9``, so a status word includes
+the failures of data beats with ``t_s - t_d >= 12``, and a failure found
+later stays for the next word.
+
+Two consequences for the cases follow. Without a stall a beat is accepted
+only at every other edge, so every acceptance falls on one edge parity and
+``t_s - t_d`` is even. The boundary at which a set and a clear meet at one
+edge (``t_s - t_d = 11``) can then be reached only after a decoder stall of
+odd length. And with beats back to back, a configuration beat that follows
+pilot 46 after beats 47 to 51 comes 12 edges after it, so a failure of
+pilot 46 is in that configuration beat's own word, where with four lanes
+(6 edges) it is in the next.

@@ -3,8 +3,14 @@
 // as soft values after a fixed latency. Their decisions come back as a raw
 // estimate per antenna, which is validated against the previous symbol and
 // smoothed into the estimate memory.
+//
+// The lane count is a parameter; a configuration that builds the two-lane derivative from the
+// sources alone, with no parameter override, sets it with the define WC_LANES.
+`ifndef WC_LANES
+`define WC_LANES 4
+`endif
 module wimble_chest #(
-  parameter int LANES = 4
+  parameter int LANES = `WC_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

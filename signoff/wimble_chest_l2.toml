@@ -1,0 +1,52 @@
+include = "signoff/wimble_chest_l2.limits.toml"
+design = "design_l2.json"
+patience = 3
+
+[vars]
+synthesis = "build/synth"
+layout = "build/flow_lanes2"
+
+[files]
+synth = "$synthesis/wimble_chest_lanes2.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The derivative keeps the four-lane part's power budget at 108 MHz, on the two-lane workload.
+[[goal]]
+figure = "power_mw"
+max = 199
+
+# The layout reads run-time copies of the SRAM LEFs that give each input pin the
+# gate area it drives and each output pin the diffusion behind it, both traced in the
+# kit's transistor netlist.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell of the kit can drive; the SDC's 0.75 ns limit holds them instead"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wimble_chest_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wimble_chest_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop synchronizer u_reset_sync"
