@@ -89,6 +89,26 @@ following the release of ``rst_n``. Assertions in the RTL check that no SRAM
 sees a read and a write of one address in one cycle and that the output queue
 never overflows.
 
+The testbench takes its lane count from the define ``WC_LANES``, as the block
+does, so ``make bench-l2`` builds both at two lanes from the two-lane design
+file and runs its twelve runs in ``build/bench_l2``. At two lanes the latency
+must be exactly 10 cycles with the queue empty, and ``fft_ready`` must never be
+high at two edges in a row. With ``dec_ready`` held high it must alternate from
+its first rise. In the runs with decoder stalls a low run of one cycle is the
+alternation and needs no stall, while a longer one needs a stall of ``s``
+cycles within the window and lasts at most ``s + 1`` cycles (exactly ``s + 1``
+in the full-rate stalls run). In the random runs, where stalls overlap, only
+the rule against two high edges in a row applies, as the four-lane bench
+checks no low run there either. The reset rules and the bound on beats that
+leave late after a stall are the same as with four lanes.
+
+The two-lane rules sit in a branch of their own, and the four-lane checks are
+unchanged. We ran ``make bench`` with the bench before and after the change
+and compared the logs of all twelve runs. Every line that the bench prints was
+the same (beats accepted, outputs checked, resets, cycles, largest latency,
+the workload's figures and ``BENCH PASS``). Only the simulator's closing
+report differed, in its run time and in the source line of ``$finish``.
+
 Mutants and coverage
 --------------------
 
@@ -203,6 +223,13 @@ to fail once on a bad input.
      - ``make mutant-proofs``
      - ``make mutant-proofs-bad``: the output queue's head taken as free
        while ``dec_valid`` is high
+   * - the testbench's two-lane rules for ``fft_ready`` and latency
+     - ``make bench-l2``
+     - ``make bench-l2-bad``: a two-lane bench on the four-lane block, which
+       fails on ``fft_ready`` high at two edges in a row, and a four-lane
+       bench on the two-lane block, which fails on ``fft_ready`` low with
+       ``dec_ready`` held high (``WC_BENCH_LANES`` sets the bench's lane
+       count alone)
 
 Equivalence of the post-freeze changes
 --------------------------------------
@@ -306,8 +333,8 @@ bit 9 sampled an edge late).
 Not covered
 -----------
 
-* The bench runs the built configuration, four lanes. Two lanes elaborate and
-  synthesize (r01), but no committed run simulates them.
+* At two lanes the bench runs at RTL only, and every run but the workload
+  replays a case written for four lanes.
 * Rounding of old estimates at read exponents above 12 changes no output in
   any run, because such antennas are weak and their share is shifted away.
 * The A1 bench in sign-off holds twelve runs, the most that sign-off takes:

@@ -7,7 +7,18 @@
 
 module wimble_chest_tb;
 
-  localparam int LATENCY = 9;
+  // The bench takes the lane count from the define that sets the block's own
+  // default. WC_BENCH_LANES overrides it for the bench alone, to run a bench of
+  // one lane count against a block of the other.
+`ifdef WC_BENCH_LANES
+  localparam int LANES = `WC_BENCH_LANES;
+`elsif WC_LANES
+  localparam int LANES = `WC_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+
+  localparam int LATENCY = (LANES == 2) ? 10 : 9;
   localparam int RELEASE_EDGES = 4;
   localparam int STIM_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 16384;
@@ -255,6 +266,7 @@ module wimble_chest_tb;
   int     ready_low_run = 0;
   longint ready_low_start = 0;
   bit     recovered = 1'b0;
+  bit     ready_before = 1'b0;
 
   function automatic string fields_text(logic [39:0] f);
     return $sformatf("kind %0d channel %0d subcarrier %0d soft %08h", f[39], f[38:36], f[35:30], f[29:0]);
@@ -386,6 +398,36 @@ module wimble_chest_tb;
     end
   endfunction
 
+  // With two lanes fft_ready is high at most every other edge, so a low run of
+  // one cycle is the alternation and a stall of s cycles adds s to it.
+  function automatic void check_credit_two_lanes();
+    int stall;
+    if (fft_ready && ready_before)
+      fail($sformatf("fft_ready high at two edges in a row, %0d and %0d", cycle - 1, cycle));
+    ready_before = fft_ready;
+
+    if (!fft_ready) begin
+      if (ready_low_run == 0) ready_low_start = cycle;
+      ready_low_run++;
+      if (ready_mode == READY_ALWAYS && ready_low_run == 2)
+        fail($sformatf("fft_ready low at edges %0d and %0d with dec_ready held high", cycle - 1, cycle));
+    end else if (ready_low_run > 0) begin
+      if (ready_mode == READY_FILE && ready_low_run > 1) begin
+        stall = recent_stall(ready_low_start);
+        if (stall == 0)
+          fail($sformatf("fft_ready low for %0d cycles from edge %0d without a decoder stall",
+                         ready_low_run, ready_low_start));
+        else if (ready_low_run > stall + 1)
+          fail($sformatf("fft_ready low for %0d cycles after a stall of %0d", ready_low_run, stall));
+        else if ((header & HEADER_FULL_RATE_STALLS) && ready_low_run != stall + 1)
+          fail($sformatf("fft_ready low for %0d cycles after a stall of %0d at full rate", ready_low_run, stall));
+        awaiting_drop = 1'b0;
+        recovered = stall_run == 0;
+      end
+      ready_low_run = 0;
+    end
+  endfunction
+
   function automatic void check_credit();
     bit stall_now;
     int stall;
@@ -405,7 +447,8 @@ module wimble_chest_tb;
       awaiting_drop = 1'b1;
     end
 
-    if (!fft_ready) begin
+    if (LANES == 2) check_credit_two_lanes();
+    else if (!fft_ready) begin
       if (ready_low_run == 0) ready_low_start = cycle;
       ready_low_run++;
       if (ready_mode == READY_ALWAYS)
@@ -446,6 +489,7 @@ module wimble_chest_tb;
     awaiting_drop = 1'b0;
     ready_low_run = 0;
     recovered = 1'b0;
+    ready_before = 1'b0;
     stuck = 0;
   endfunction
 
@@ -599,6 +643,10 @@ module wimble_chest_tb;
       $display("BENCH FAIL: no +test=NAME given");
       $fatal(1, "wimble_chest_tb: no run named");
     end
+    if (LANES != 2 && LANES != 4) begin
+      $display("BENCH FAIL %s: no checks for %0d lanes", test_name, LANES);
+      $fatal(1, "wimble_chest_tb: %s cannot run", test_name);
+    end
     void'($value$plusargs("period_ns=%f", period_ns));
     if ($value$plusargs("seed=%d", seed)) begin
       seeded = 1'b1;
@@ -617,7 +665,10 @@ module wimble_chest_tb;
       $display("BENCH FAIL %s: cannot run", test_name);
       $fatal(1, "wimble_chest_tb: %s cannot run", test_name);
     end
-    $display("run %s: period %0.3f ns, decoder %s", test_name, period_ns, ready_mode.name());
+    if (LANES == 2)
+      $display("run %s: period %0.3f ns, decoder %s, two lanes", test_name, period_ns, ready_mode.name());
+    else
+      $display("run %s: period %0.3f ns, decoder %s", test_name, period_ns, ready_mode.name());
 
     // reset at time 0, released between edges
     repeat (5) @(posedge clk);
