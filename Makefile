@@ -21,7 +21,8 @@ VIEWS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram).lib $(FLOW_DIR)/views
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 # FLOW_SETTINGS may name a file of settings that overrides flow/settings.tcl for a trial layout.
-FLOW_SETTINGS ?=
+# The two-lane derivative takes its own settings on top of the four-lane ones.
+FLOW_SETTINGS ?= $(if $(filter 2,$(LANES)),flow/settings_l2.tcl)
 FLOW_BASE := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(VIEWS) tools/tools.mk $(wildcard tools/hooks/*.tcl)
 FLOW_COMMON := $(FLOW_BASE) $(FLOW_SETTINGS)
 
@@ -63,7 +64,7 @@ $(FLOW_DIR)/views/%.lef: $(SRAM_DIR)/lef/%.lef $(SRAM_DIR)/spice/%.spice scripts
 	python3 scripts/sram_gate_area.py --lef-in $< --netlist $(SRAM_DIR)/spice/$*.spice --macro $* --lef-out $@ --table $(@:.lef=_gate_area.txt)
 
 # synthesis
-$(eval $(call sum_rule,synth_lanes$(LANES),design.json $(RTL) $(SYNTH_SCRIPT) $(FLOW_BASE),LANES=$(LANES)))
+$(eval $(call sum_rule,synth_lanes$(LANES),design.json $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON),LANES=$(LANES)))
 $(NETLIST): $(SUMS)/synth_lanes$(LANES).sum
 	@mkdir -p $(@D)
 	$(call synthesize,$(LANES),$@,$(NETLIST:.v=.log))
@@ -130,7 +131,7 @@ clean:
 	rm -rf $(SYNTH_DIR) build/flow build/flow_lanes*
 
 # function
-.PHONY: model bench cases check-reset check-spares check-scan-flush signoff-function signoff-early signoff-slack
+.PHONY: model bench cases cases-l2 check-reset check-spares check-scan-flush signoff-function signoff-early signoff-slack
 
 model:
 	python3 -m pytest -q model/
@@ -138,8 +139,19 @@ model:
 cases:
 	python3 tests/gen_cases.py --check
 
+cases-l2:
+	python3 tests/gen_cases.py --lanes 2 --check
+
 bench:
 	bash tests/run_bench.sh
+
+# the two-lane derivative, and benches of one lane count on blocks of the other, which must fail
+.PHONY: bench-l2 bench-l2-bad
+bench-l2:
+	bash tests/run_bench.sh --design design_l2.json
+
+bench-l2-bad:
+	bash tests/run_bench.sh --bad-lanes
 
 # four-state reset check: no control output unknown after reset
 RESET_DIR := build/checks/reset
@@ -182,15 +194,18 @@ check-scan-flush: $(FLOW_DIR)/finish.odb
 	python3 scripts/scan_flush.py --netlist $(FLOW_DIR)/final.v
 
 # sign-off, each restricted run in a folder of its own
-SIGNOFF := signoff run signoff/wimble_chest.toml -D layout=$(FLOW_DIR) -D synthesis=$(SYNTH_DIR)
+# The two-lane derivative has configurations of its own, named with _l2.
+LEVEL := wimble_chest$(if $(filter 2,$(LANES)),_l2)
+SIGNOFF := signoff run signoff/$(LEVEL).toml -D layout=$(FLOW_DIR) -D synthesis=$(SYNTH_DIR)
+SIGNOFF_OUT := build/signoff$(if $(filter 2,$(LANES)),/l2)
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 signoff-early: $(FLOW_DIR)/place.odb
-	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out build/signoff/early
+	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early
 
 signoff-slack: $(FLOW_DIR)/finish.odb
-	$(SIGNOFF) --only slack,electrical -j 8 --out build/signoff/slack
+	$(SIGNOFF) --only slack,electrical -j 8 --out $(SIGNOFF_OUT)/slack
 
 # the 120 MHz grade on the same layout
 SIGNOFF_120 := signoff run signoff/wimble_chest_120.toml -D layout=$(FLOW_DIR) -D synthesis=$(SYNTH_DIR)
@@ -201,7 +216,7 @@ signoff-slack-120: $(FLOW_DIR)/finish.odb
 # Sign-off of A0 and of respin A1: the own checks of each layout, then one whole sign-off run
 # at a time, each recording its figures in runs/signoff.csv.
 # SIGNOFF_FLAGS adds options to every sign-off run, such as -j 12.
-SIGNOFF_A1 = signoff run signoff/wimble_chest_a1.toml -D a0=$(FLOW_DIR) -D a1=$(A1_DIR)
+SIGNOFF_A1 = signoff run signoff/$(LEVEL)_a1.toml -D a0=$(FLOW_DIR) -D a1=$(A1_DIR)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-a0 signoff-a1 signoff-a0-120 signoff-a1-120 release check-packages
 # Packages and commands that the long targets need are named before any run starts.
@@ -223,6 +238,12 @@ signoff-a1: check-packages $(FLOW_DIR)/finish.odb
 	bash scripts/a1_bench.sh
 	$(SIGNOFF_A1) --record $(SIGNOFF_FLAGS)
 
+# The two-lane derivative: its own checks and whole runs, A0 then A1, in one make.
+.PHONY: signoff-l2 release-l2
+signoff-l2: check-packages
+	$(MAKE) LANES=2 signoff-a0
+	$(MAKE) LANES=2 signoff-a1
+
 # The 120 MHz grade signs off the same layouts, after the own checks that the 108 MHz runs made.
 SIGNOFF_A1_120 = signoff run signoff/wimble_chest_120_a1.toml -D a0=$(FLOW_DIR) -D a1=$(A1_DIR)
 signoff-a0-120: check-packages $(FLOW_DIR)/finish.odb
@@ -240,6 +261,17 @@ release: check-packages $(FLOW_DIR)/finish.odb a1-cases a1-finish a1-synth-eco
 	$(SIGNOFF_A1) --release $(SIGNOFF_FLAGS) --out build/signoff/release_a1 || status=1; \
 	$(SIGNOFF_120) --release $(SIGNOFF_FLAGS) --out build/signoff/release_a0_120 || status=1; \
 	$(SIGNOFF_A1_120) --release $(SIGNOFF_FLAGS) --out build/signoff/release_a1_120 || status=1; \
+	exit $$status
+
+release-l2: check-packages
+	$(MAKE) LANES=2 release-level
+
+# the release runs of one level, A0 and A1
+.PHONY: release-level
+release-level: check-packages $(FLOW_DIR)/finish.odb a1-cases a1-finish a1-synth-eco
+	@status=0; \
+	$(SIGNOFF) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_a0 || status=1; \
+	$(SIGNOFF_A1) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_a1 || status=1; \
 	exit $$status
 
 # The post-freeze RTL changes of release 1.2 proved sequentially equal to release 1.1's modules,
@@ -374,17 +406,17 @@ tree-picture: $(FLOW_DIR)/cts.odb
 
 # small picture for the README, from the finished layout
 picture: $(FLOW_DIR)/finish.odb
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout$(if $(filter 2,$(LANES)),_l2).png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # layout XOR of the metal-only respin against A0
 # Every layer but mcon, met1 to met4 and via1 to via3 must be equal, and so must the top
 # cell's instances.
 PYTHON_EXE ?= python3
-A1_DIR ?= build/a1
+A1_DIR ?= build/a1$(if $(filter 2,$(LANES)),_l2)
 A0_GDS ?= $(FLOW_DIR)/final.gds
 A1_GDS ?= $(A1_DIR)/flow/final.gds
-XOR_DIR := build/layout_xor
+XOR_DIR := build/layout_xor$(if $(filter 2,$(LANES)),_l2)
 LAYOUT_XOR = $(PYTHON_EXE) scripts/layout_xor.py --top wimble_chest --threads 4
 .PHONY: xor xor-bad
 

@@ -1,6 +1,6 @@
 # Respin A1: patched tree, its synthesis, the metal-only ECO on A0's layout, finish and equivalence
 
-A1_DIR ?= build/a1
+A1_DIR ?= build/a1$(if $(filter 2,$(LANES)),_l2)
 A1_TREE := $(A1_DIR)/tree
 A1_FLOW := $(A1_DIR)/flow
 A1_SUMS := $(A1_DIR)/sums

@@ -791,6 +791,48 @@ t+21. The estimate write trails the acceptance of beat ``k + 2`` by D = 28
 cycles (Memories). Combine registers ``Q`` at stage 7 and forms a status
 beat's word at stage 9.
 
+Floorplan at two lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the four-lane arrangement of three macro rows and a
+centre column with the decision memory, because the twelve stores and
+estimate memories set the width either way. The columns change order. Lane 0
+serves antennas 0 and 2 and lane 1 antennas 1 and 3, so antennas 0 and 2 stand
+west of the centre column and antennas 1 and 3 east of it, and each lane takes
+the inner column of its pair, next to combine and validate. Its samples and
+old estimates come from the memories of both columns, and its raw estimates go
+to both smoothing units.
+
+The synthesis netlist of l2-r01 holds 763,181 um2 of cells as scan flops:
+an antenna's smoothing unit and store about 97,500 um2, each lane about
+114,000 um2 and the centre units 142,000 um2 (combine 51,000, output queue
+40,000, validate 36,000, scheduler 15,000). An inner column thus carries about
+twice the logic of an outer one. The inner columns' units reach 150 um past
+the lane gap into the outer columns, and 200 um into the centre column as with
+four lanes. The lanes' delay lines between the bands cross in the outer
+columns, whose band 1 holds only the stores' and estimate reads' registers,
+and those crossing boxes are 450 um wide against 380 um in the inner columns.
+The antennas' smoothing delay lines grew to about 24,000 um2 each at two lanes,
+which overfilled crossing boxes of 250 and 300 um (placement trials l2-r02a
+and l2-r02b).
+
+The outline keeps the four-lane width and lowers the bands. The rows must hold
+the cells, the taps (about 1.7% of the rows) and the spare clusters (2.6%) at
+55%, which asks for about 1,480,000 um2 of rows. Every um of band height gives
+about 3,350 um2, so the bands shrink by about 85 um from 405 um::
+
+   width   20 + 4 x 683.1 + 2 x 60 + 495.3 + 20            = 3387.44 um on the site grid
+   height  15 + 3 x 416.54 + 191 + 130 + 15                 = 1618.40 um with row lifts
+
+The die is 5.48 mm2 (2.09:1), within the derivative's 5.5 mm2. The rows hold
+1,490,338 um2, which the cells, taps and spares fill to 55.5% at the start of
+placement. Band 1 carries the forward products and all crossings on its way to
+the centre, and a first outline with bands of 115 and 200 um overflowed the
+placement's global route by 15,172 tracks, most of them in band 1; bands of
+130 and 191 um left 10,137 tracks, all with free tracks beneath them, at the
+same setup slack (l2-r02c and l2-r03). The pins, the grid, the halos and the
+row lifts are those of the four-lane block.
+
 Respin A1 at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -201,7 +201,10 @@ global_route -start_incremental
 # A0 nets
 set accept [register u_validate.accept]
 set accept_term [[$accept findITerm D] getNet]
-set training [output_net [register u_validate.training_pipe\[17\]]]
+# Stage numbers are the four-lane ones, and two lanes add lane_delay behind the crossing into
+# combine and twice that behind the return crossing.
+set accept_stage [expr {18 + 2 * $lane_delay}]
+set training [output_net [register u_validate.training_pipe\[[expr {$accept_stage - 1}]\]]]
 
 # synchronized reset
 # The net at the RESET_B pin of validation's nearest reset flop, traced back through its
@@ -354,10 +357,11 @@ proc along {way count} {
 }
 
 # power flag stages
-# Stages 8 to 17 stand at even steps along the way from the stage-7 flop to the accept register.
+# Stages 8 to 17 (9 to 19 with two lanes) stand at even steps along the way from the flag's
+# first flop to the accept register.
 set previous $power_low
-set stage 8
-foreach point [along [way [centre $power_low] [centre $accept]] 10] {
+set stage [expr {8 + $lane_delay}]
+foreach point [along [way [centre $power_low] [centre $accept]] [expr {$accept_stage - $stage}]] {
   set pipe [flop power_low_pipe_$stage $point]
   drive $pipe D [output_net $previous]
   set previous $pipe
@@ -373,7 +377,7 @@ drive $accept D [output_net $accept_mux]
 # P is high for subcarriers 5, 19, 32 and 46 of antenna 1's stage-17 tag. It holds for all 64
 # values of the six bits, not only for the 52 that a writing beat can carry, so the proof needs
 # no bound on the subcarrier. Inputs left on the tie read low.
-set tag [lmap index {4 5 6 7 8 9} { register gen_antenna\[1\].u_smooth.tag_pipe\[17\]\[$index\] }]
+set tag [lmap index {4 5 6 7 8 9} { register gen_antenna\[1\].u_smooth.tag_pipe\[[expr {$accept_stage - 1}]\]\[$index\] }]
 lassign $tag k0 k1 k2 k3 k4 k5
 set decode_1 [gate mux2 pilot_decode_1 [near $k1 $k0 $k5] A0 [output_net $k1] A1 [output_net $k0] S [output_net $k5]]
 set decode_2 [gate mux2 pilot_decode_2 [near $k5 $k1 $k3] A0 [output_net $k5] A1 [output_net $k1] S [output_net $k3]]
@@ -382,15 +386,16 @@ set decode_4 [gate mux2 pilot_decode_4 [near $k1 $decode_3 $k2] A0 [output_net $
 set decode_5 [gate mux2 pilot_decode_5 [near $decode_2 $k0 $decode_4] A0 [output_net $decode_2] A1 [output_net $k0] S [output_net $decode_4]]
 set decode_6 [gate mux2 pilot_decode_6 [near $decode_1 $decode_2 $k4] A0 [output_net $decode_1] A1 [output_net $decode_2] S [output_net $k4]]
 set pilot [gate mux2 pilot_subcarrier [near $decode_5 $decode_6] A0 [output_net $decode_5] S [output_net $decode_6]]
-set writing [register gen_antenna\[1\].u_smooth.writing_pipe\[17\]]
+set writing [register gen_antenna\[1\].u_smooth.writing_pipe\[[expr {$accept_stage - 1}]\]]
 set pilot_beat [gate nand2 pilot_beat_n [near $writing $pilot] A [output_net $writing] B [output_net $pilot]]
 
 # status clear decode
 # A status beat of combine's stage 7 (action 2) with bit 9 of its status word set.
-set valid [register u_combine.valid_pipe\[7\]]
-set clear_bit [register u_combine.tag_pipe\[7\]\[9\]]
-set action_low [register u_combine.tag_pipe\[7\]\[20\]]
-set action_high [register u_combine.tag_pipe\[7\]\[21\]]
+set status_stage [expr {8 + $lane_delay}]
+set valid [register u_combine.valid_pipe\[[expr {$status_stage - 1}]\]]
+set clear_bit [register u_combine.tag_pipe\[[expr {$status_stage - 1}]\]\[9\]]
+set action_low [register u_combine.tag_pipe\[[expr {$status_stage - 1}]\]\[20\]]
+set action_high [register u_combine.tag_pipe\[[expr {$status_stage - 1}]\]\[21\]]
 set clear_valid [gate nand2 clear_valid_n [near $valid $clear_bit] A [output_net $valid] B [output_net $clear_bit]]
 set clear_status [gate mux2 clear_status [near $action_high $action_low] A0 [output_net $action_high] S [output_net $action_low]]
 set clear [gate mux2 pilot_clear [near $clear_status $clear_valid] A0 [output_net $clear_status] S [output_net $clear_valid]]
@@ -407,7 +412,7 @@ drive $flag D [output_net $flag_input]
 
 # moved A0 inputs
 drive [register u_scheduler.tag_fields\[9\]] D $clear_input
-drive [register u_combine.tag_pipe\[8\]\[9\]] D [output_net $flag]
+drive [register u_combine.tag_pipe\[$status_stage\]\[9\]] D [output_net $flag]
 
 # repeaters
 # A new branch longer than the reach gets spare MUX2s along it as buffers, with S and A1 left on

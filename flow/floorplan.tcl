@@ -118,7 +118,7 @@ proc put_macro {inst x y orient} {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 foreach antenna {0 1 2 3} {
-  set x [lindex $column_x $antenna]
+  set x [lindex $column_x [lsearch -exact $column_antennas $antenna]]
   put_macro [dict get $macros south $antenna] $x $south_y MX
   put_macro [dict get $macros middle $antenna] $x $estimate_y R0
   put_macro [dict get $macros north $antenna] $x $north_y R0

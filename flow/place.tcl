@@ -19,12 +19,12 @@ foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   set box [$inst getBBox]
   set span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[regexp {gen_antenna\[(\d)\]\.u_store\.u_bank_a} $name -> column]} {
-    dict set columns $column north $span
-  } elseif {[regexp {gen_antenna\[(\d)\]\.u_store\.u_bank_b} $name -> column]} {
-    dict set columns $column south $span
-  } elseif {[regexp {gen_antenna\[(\d)\]\.u_smooth\.u_estimate} $name -> column]} {
-    dict set columns $column middle $span
+  if {[regexp {gen_antenna\[(\d)\]\.u_store\.u_bank_a} $name -> antenna]} {
+    dict set columns [lsearch -exact $column_antennas $antenna] north $span
+  } elseif {[regexp {gen_antenna\[(\d)\]\.u_store\.u_bank_b} $name -> antenna]} {
+    dict set columns [lsearch -exact $column_antennas $antenna] south $span
+  } elseif {[regexp {gen_antenna\[(\d)\]\.u_smooth\.u_estimate} $name -> antenna]} {
+    dict set columns [lsearch -exact $column_antennas $antenna] middle $span
   } elseif {[string match *u_decisions* $name]} {
     set decision $span
   }
@@ -95,7 +95,7 @@ proc unit_boxes {region column} {
     set band2_right $right
     if {$column == 0} { set left [$core xMin] }
     if {$column == 3 && $queue_place eq "east"} { set right [expr {[lindex [dict get $columns 3 north] 2] - round($east_reach * $dbu)}] }
-    set width [expr {round($crossing_width * $dbu)}]
+    set width [expr {round([lindex $crossing_width [expr {[llength $crossing_width] > 1 ? $column : 0}]] * $dbu)}]
     if {[lindex $crossing_side $column] eq "right"} {
       set cross_left [expr {$right - $width}]
       set cross_right $right
@@ -187,7 +187,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   set name [string map {\\ ""} [$inst getName]]
   foreach {pattern region} $unit_plan {
-    if {[regexp $pattern $name -> column]} {
+    if {[regexp $pattern $name -> index]} {
+      # The number in a name is a lane's or an antenna's, and each has its own column.
+      set column $index
+      if {$index ne "" && [string match gen_lane* $name]} {
+        set column [lindex [expr {$region eq "cross" ? $lane_cross_columns : $lane_columns}] $index]
+      } elseif {$index ne "" && [string match gen_antenna* $name]} {
+        set column [lsearch -exact $column_antennas $index]
+      }
       set unit([$inst getId]) [list $region $column]
       lappend queue $inst
       break

@@ -49,6 +49,8 @@ set ground_net vssd1
 # layout flow's notes (Sizing the bands).
 set target_utilization 0.55
 set utilization_tolerance 0.03
+# whether the floorplan check counts the spare cells into the starting utilization
+set utilization_spares 0
 set edge_margin 15.0
 set core_margin 5.0
 set macro_halo 10.0
@@ -56,6 +58,8 @@ set west_end 20.0
 set east_end 20.0
 set lane_gap 60.0
 set centre_width 495.3
+# antennas of the four macro columns, west to east
+set column_antennas {0 1 2 3}
 set decision_row north
 set channel_blockages 1
 set band1_height 150.0
@@ -115,6 +119,9 @@ set unit_plan {
   {^u_scheduler\.} west
   {^u_out_queue\.} east
 }
+# column of each lane's units, and of its delay lines between the bands
+set lane_columns {0 1 2 3}
+set lane_cross_columns {0 1 2 3}
 set unit_fanout 32
 # The output queue registers the soft values that combine forms on the way across, so that
 # logic stays with combine and the queue takes no logic from its inputs.
@@ -175,6 +182,8 @@ set respin_groups {
   }
 }
 set beside_copies 4
+# cycles that two lanes add at each crossing, which move respin A1's stages
+set lane_delay 0
 set scan_en_fanout 24
 set port_buffer sky130_fd_sc_hd__buf_2
 

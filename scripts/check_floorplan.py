@@ -13,7 +13,7 @@ SETTINGS = [
     "target_utilization", "utilization_tolerance", "edge_margin", "macro_halo", "scan_chains",
     "pins_west", "pins_east", "pins_south", "min_routing_layer", "max_routing_layer",
     "sram_masters", "spare_cells", "spare_reach", "spare_share", "spare_tie",
-    "pin_layer_horizontal", "pin_layer_vertical",
+    "pin_layer_horizontal", "pin_layer_vertical", "utilization_spares",
 ]
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
@@ -220,13 +220,19 @@ class Checker:
             self.failed += 1
 
 
-def check_utilization(checker, settings, start, masters):
+def check_utilization(checker, settings, start, placed, masters):
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
-    value = cell_area(start, masters) / row_area(start)
+    area = cell_area(start, masters)
+    counted = ""
+    if settings["utilization_spares"] == "1":
+        area += sum(masters[item["master"]]["width"] * masters[item["master"]]["height"]
+                    for name, item in placed["components"].items() if name.startswith("spare_"))
+        counted = " with the spares"
+    value = area / row_area(start)
     checker.check("utilization", abs(value - target) <= tolerance,
-                  "%.1f%% of the rows at the start of placement, target %.0f%% +- %.0f points"
-                  % (100 * value, 100 * target, 100 * tolerance))
+                  "%.1f%% of the rows at the start of placement%s, target %.0f%% +- %.0f points"
+                  % (100 * value, counted, 100 * target, 100 * tolerance))
 
 
 def check_macros(checker, settings, layout, masters):
@@ -492,7 +498,7 @@ def main():
         masters = read_lefs(arguments.lef)
         start = read_def(arguments.start, masters)
         placed = read_def(arguments.placed, masters)
-        check_utilization(checker, settings, start, masters)
+        check_utilization(checker, settings, start, placed, masters)
         boxes = check_macros(checker, settings, placed, masters)
         check_pins(checker, settings, placed, boxes)
         check_routing(checker, settings, placed)
