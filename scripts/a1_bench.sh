@@ -1,12 +1,28 @@
 #!/usr/bin/env bash
 # Runs the testbench on respin A1, with its own runs and every A0 stimulus against the A1 model.
+# With --lanes 2 it builds the two-lane block and takes the cases of tests/cases/l2/a1 where a
+# run has them, and the four-lane cases elsewhere.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
 
+lanes=4
+if [ $# -eq 2 ] && [ "$1" = --lanes ] && [ "$2" = 2 ]; then
+  lanes=2
+elif [ $# -ne 0 ]; then
+  echo "usage: scripts/a1_bench.sh [--lanes 2]" >&2
+  exit 2
+fi
+
 work=$root/build/a1_bench
+defines=()
+if [ $lanes = 2 ]; then
+  work=$root/build/a1_bench_l2
+  defines=(-DWC_LANES=2)
+fi
 tree=$work/tree
 fresh=$tree/tests/cases/a1
+[ $lanes = 4 ] || fresh=$tree/tests/cases/l2/a1
 pdk_root=${PDK_ROOT:-/opt/pdk}
 sram_models=$pdk_root/sky130A/libs.ref/sky130_sram_macros/verilog
 
@@ -45,19 +61,37 @@ else
   result FAIL model "see $work/model.log"
 fi
 rm -rf "$fresh"
-(cd "$tree" && python3 tests/gen_cases.py --respin A1) > "$work/cases.log" 2>&1 \
+(cd "$tree" && python3 tests/gen_cases.py --respin A1 --lanes $lanes) > "$work/cases.log" 2>&1 \
   || give_up "the A1 cases could not be generated: $(tail -n 1 "$work/cases.log")"
 committed=$work/committed
 bash scripts/a1_cases.sh "$committed" > "$work/committed.log" 2>&1 \
   || give_up "tests/cases/a1 could not be read: $(tail -n 1 "$work/committed.log")"
+cases=tests/cases/a1
+if [ $lanes = 2 ]; then
+  # The two-lane cases take the place of the four-lane ones. A stimulus pointer names a file
+  # in the folder above, as in tests/cases/a1.
+  cases=tests/cases/l2/a1
+  shopt -s nullglob
+  files=("$cases"/*.hex)
+  shopt -u nullglob
+  [ ${#files[@]} -gt 0 ] || give_up "$cases holds no cases"
+  for file in "${files[@]}"; do
+    target=$file
+    if [ "$(wc -l < "$file")" -le 1 ] && [[ $(head -c 200 "$file" | head -n 1) =~ ^\.\./[A-Za-z0-9_]+\.stim\.hex$ ]]; then
+      target=$cases/$(head -n 1 "$file")
+      [ -f "$target" ] || give_up "$file names a stimulus that does not exist"
+    fi
+    cp "$target" "$committed/${file##*/}"
+  done
+fi
 stale=()
 for file in "$fresh"/*.hex; do
   cmp -s "$file" "$committed/${file##*/}" || stale+=("${file##*/}")
 done
 if [ ${#stale[@]} -eq 0 ]; then
-  result PASS cases "tests/cases/a1 matches the patched model"
+  result PASS cases "$cases matches the patched model"
 else
-  result FAIL cases "out of date in tests/cases/a1: ${stale[*]}"
+  result FAIL cases "out of date in $cases: ${stale[*]}"
 fi
 
 # The bench reads tests/cases/NAME from the folder that it runs in. Ours pairs each
@@ -66,17 +100,36 @@ run_dir=$work/run
 rm -rf "$run_dir"
 mkdir -p "$run_dir/tests/cases" "$work/logs"
 a1_runs=()
-for file in "$fresh"/*.stim.hex; do
-  name=$(basename "$file" .stim.hex)
-  a1_runs+=("+test=$name")
-  ln -s "$file" "$run_dir/tests/cases/$name.stim.hex"
-done
-for file in "$fresh"/*.expect.hex; do
-  name=$(basename "$file" .expect.hex)
-  ln -s "$file" "$run_dir/tests/cases/$name.expect.hex"
-  [ -e "$run_dir/tests/cases/$name.stim.hex" ] \
-    || ln -s "$tree/tests/cases/$name.stim.hex" "$run_dir/tests/cases/$name.stim.hex"
-done
+if [ $lanes = 4 ]; then
+  for file in "$fresh"/*.stim.hex; do
+    name=$(basename "$file" .stim.hex)
+    a1_runs+=("+test=$name")
+    ln -s "$file" "$run_dir/tests/cases/$name.stim.hex"
+  done
+  for file in "$fresh"/*.expect.hex; do
+    name=$(basename "$file" .expect.hex)
+    ln -s "$file" "$run_dir/tests/cases/$name.expect.hex"
+    [ -e "$run_dir/tests/cases/$name.stim.hex" ] \
+      || ln -s "$tree/tests/cases/$name.stim.hex" "$run_dir/tests/cases/$name.stim.hex"
+  done
+else
+  # The generator has checked that every run without two-lane cases gives its four-lane ones.
+  for file in "$fresh"/*.stim.hex; do
+    ln -s "$file" "$run_dir/tests/cases/${file##*/}"
+  done
+  for file in "$fresh"/*.expect.hex; do
+    name=$(basename "$file" .expect.hex)
+    ln -s "$file" "$run_dir/tests/cases/$name.expect.hex"
+    [ -e "$run_dir/tests/cases/$name.stim.hex" ] \
+      || ln -s "$tree/tests/cases/l2/$name.stim.hex" "$run_dir/tests/cases/$name.stim.hex"
+  done
+  for file in "$committed"/*.hex; do
+    [ -e "$run_dir/tests/cases/${file##*/}" ] || ln -s "$file" "$run_dir/tests/cases/${file##*/}"
+  done
+  for file in "$tree"/tests/cases/a1/*.stim.hex; do
+    [[ $(head -c 200 "$file" | head -n 1) =~ ^\.\./ ]] || a1_runs+=("+test=$(basename "$file" .stim.hex)")
+  done
+fi
 
 # sources
 mapfile -t rtl < <(design files) || give_up "design.json has no RTL file list"
@@ -96,13 +149,13 @@ done
 # build, as tests/run_bench.sh does
 start=$(date +%s)
 rm -rf "$work/obj"
-if ! (cd "$tree" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+if ! (cd "$tree" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${defines[@]}" -j 4 \
     --top-module "$top" -Mdir "$work/obj" -o "$top" \
     "${rtl[@]}" "$work"/models/*.v tb/models/*.v "${bench[@]}") > "$work/build.log" 2>&1; then
   grep -m 20 '%Error' "$work/build.log"
   give_up "build failed, see $work/build.log"
 fi
-echo "built $top in $(( $(date +%s) - start )) s"
+echo "built $top in $(( $(date +%s) - start )) s${defines[*]:+ with ${defines[*]}}"
 
 # runs
 for plusargs in "${a1_runs[@]}" "${a0_runs[@]}"; do
