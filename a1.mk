@@ -42,7 +42,7 @@ $(A1_TREE_READ): $(A1_TREE)/design.json ;
 # pointer is replaced by the A0 stimulus that it names.
 .PHONY: a1-cases
 a1-cases:
-	bash scripts/a1_cases.sh $(A1_DIR)/cases
+	bash scripts/a1_cases.sh $(A1_DIR)/cases $(if $(filter 2,$(LANES)),tests/cases/l2/a1)
 
 # run-time SRAM views, the same as A0's
 $(A1_FLOW)/views/%: $(FLOW_DIR)/views/%
@@ -125,7 +125,7 @@ include tools/sim.mk
 A1_GATE_DIR := $(A1_DIR)/gate_bench
 A1_GATE_RUNS := stalls back_to_back
 A1_GATE_BENCH = SIMULATE_NETLIST='$(call simulate_netlist,"$$files",$$top,"$$log",$$plusargs)' \
-  bash scripts/a1_gate_bench.sh --cases $(A1_DIR)/cases $(addprefix --run ,$(A1_GATE_RUNS))
+  bash scripts/a1_gate_bench.sh --cases $(A1_DIR)/cases $(addprefix --run ,$(A1_GATE_RUNS)) $(if $(filter 2,$(LANES)),--define WC_LANES=2)
 
 .PHONY: a1-gate-bench a1-gate-bench-bad
 a1-gate-bench: a1-cases $(A1_NETLIST) $(A1_FLOW)/finish.odb scripts/a1_gate_bench.sh tools/sim.mk

@@ -224,3 +224,28 @@ report_tns -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 >> $report
+
+# A later round whose reroutes leave the worst setup slack lower than the round before it found
+# keeps that round's layout where eco_keep_better is set. On l2-r03 the third round's buffers
+# on the sample wires round the west end of antenna 0's estimate memory took them from -0.18 to
+# -0.96 ns.
+set worst [sta::worst_slack -max]
+set slack_file [open $build_dir/${stage}_wns.txt w]
+puts $slack_file $worst
+close $slack_file
+if {$eco_keep_better && $round > 1 && [file exists $build_dir/${from}_wns.txt]} {
+  set before [string trim [read [set channel [open $build_dir/${from}_wns.txt]]]]
+  close $channel
+  if {$worst < $before - 0.005} {
+    puts [format "eco: round %d leaves %.3f ns against %.3f ns before it, so the round before stands" $round $worst $before]
+    # The copies take the time of now, so that make does not take them for older than their sums.
+    set now [clock seconds]
+    foreach suffix {.odb .def _slow.spef _fast.spef _wns.txt} {
+      file copy -force $build_dir/$from$suffix $build_dir/$stage$suffix
+      file mtime $build_dir/$stage$suffix $now
+    }
+    set report_file [open $report a]
+    puts $report_file "round $round kept the layout of $from: worst setup slack $worst ns against $before ns"
+    close $report_file
+  }
+}

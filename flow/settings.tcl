@@ -267,6 +267,8 @@ set eco_hold_options -skip_pin_swap
 set eco_late_captures 50
 set eco_capture_floor -0.3
 set eco_capture_delay_cell sky130_fd_sc_hd__clkbuf_2
+# whether a later round that leaves the worst setup slack lower keeps the round before
+set eco_keep_better 0
 
 # A settings file named by FLOW_SETTINGS overrides the above, for trial layouts in a folder of
 # their own.

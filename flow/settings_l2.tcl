@@ -27,3 +27,6 @@ set crossing_width {450.0 380.0 380.0 450.0}
 # The pilot decode of respin A1 reads antenna 1's smoothing tag at stage 19.
 lset respin_groups 6 {*gen_antenna?\[1?\].u_smooth.tag_pipe?\[19?\]*}
 set lane_delay 1
+
+# ECO
+set eco_keep_better 1

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs bench runs of respin A1 on gate-level netlists, with the kit's cell models.
 #
-# usage: scripts/a1_gate_bench.sh --work DIR --cases DIR --run NAME... [--bad] LABEL=NETLIST...
+# usage: scripts/a1_gate_bench.sh --work DIR --cases DIR --run NAME... [--bad] [--define NAME=VALUE] LABEL=NETLIST...
 #
 # SIMULATE_NETLIST holds the simulator's command, which is run with the shell variables files,
 # top, log and plusargs set. With --bad every run must be failed by the testbench.
@@ -13,6 +13,7 @@ work=
 cases=
 runs=()
 netlists=()
+defines=()
 bad=0
 while [ $# -gt 0 ]; do
   case $1 in
@@ -20,6 +21,7 @@ while [ $# -gt 0 ]; do
     --cases) cases=$2; shift 2 ;;
     --run) runs+=("$2"); shift 2 ;;
     --bad) bad=1; shift ;;
+    --define) defines+=("$2"); shift 2 ;;
     *=*) netlists+=("$1"); shift ;;
     *) echo "a1_gate_bench: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -90,6 +92,7 @@ for entry in "${netlists[@]}"; do
     echo "--timescale 1ns/1ps"
     echo "-DFUNCTIONAL"
     echo "-DUNIT_DELAY="
+    for define in "${defines[@]}"; do echo "-D$define"; done
     echo "$cell_models/primitives.v"
     echo "$cell_models/sky130_fd_sc_hd.v"
     printf '%s\n' "$(realpath "$work")"/models/*.v
