@@ -17,6 +17,13 @@ clock pins. Both worked their cases through the changed plan without the RTL,
 and 34 further cases passed there (reset in mid-traffic, a copy left in a free
 ring slot, beats 17 and 18 cycles apart, ``test_mode``, respin A1's tag field 9
 and others), each covered by a bench run named in the verification plan.
+Rows 48 onward come from a seventh review, of the two-lane derivative's rules,
+microarchitecture and floorplan, worked through the documents without the RTL,
+in which 16 further cases passed (the credit loop at full rate, stalls of 1 to
+7 cycles without bubbles, the estimate write against the next read of its
+address, the decision memory's two banks at t+9, a configuration beat directly
+behind a data beat, a symbol break into a writing symbol of its own channel,
+A1's stages and the outline's arithmetic among them).
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +375,205 @@ and others), each covered by a bench run named in the verification plan.
      - None: the head stays with the ring, whose writes from combine leave
        0.4 ns; the head's enables are timed as port captures.
      - Sign-off's slack check at both periods.
+   * - 48
+     - A bubble (a training, orphan or malformed beat) accepted behind a
+       stalled beat returns its credit when it reaches the queue, while the
+       stall still holds the beats ahead of it. At full rate a bubble right
+       behind a beat stalled for 2 or 3 cycles ends the low run of
+       ``fft_ready`` after 2 cycles, and a 4-cycle stall splits into two runs
+       of 2. With a malformed beat between the stalled beat and a data
+       symbol, pilot 5 is accepted between those runs, so a clearing
+       configuration beat in place of beat 10 comes 11 edges after it and
+       meets the set after an even stall. The two-lane text said exactly
+       s + 1 at full rate and an odd stall for 11 edges.
+     - moderate
+     - The specification's Ports at two lanes and Respin A1 at two lanes and
+       the interface's meeting rules now give the exception. The bench's
+       exact check in the full-rate stalls run holds only while no bubble
+       follows a stalled beat, which the verification plan should state, and
+       A1's generator must return a bubble's credit at the queue. The
+       four-lane rule of s cycles has the same exception.
+     - Open. No run puts a bubble behind a stalled beat under the exact
+       check, and random seeds 1 and 2 check only the rule against two high
+       edges in a row.
+   * - 49
+     - The two-lane stalls run replays the four-lane case, in whose full-rate
+       burst ``dec_valid`` is high in every cycle. At two lanes an output beat
+       is offered every other cycle, so a ``dec_ready`` low of n cycles that
+       begins in a cycle without an output beat stalls for n - 1 cycles, and a
+       one-cycle low for none. The documents do not show which stall lengths
+       reach ``fft_ready`` in the two-lane run, so the exact s + 1 rule and
+       the odd shift that A1's set-wins case needs are checked on an unknown
+       set of stalls.
+     - moderate
+     - The two-lane stalls run should print each stall that reaches
+       ``fft_ready`` with its length and low run and hold stalls of 1 to 5
+       cycles of both parities, or the two-lane cases should gain a stalls
+       case of their own.
+     - Bench run l2/stalls checks the stalls that occur. Which lengths occur
+       is open.
+   * - 50
+     - Reset refills the credit pool, but the documents do not say that it
+       also clears the credits travelling back in the return registers. At
+       two lanes the alternation, not the pool, limits the rate, so a pool
+       left at 8 after a reset in mid-traffic changes nothing at the ports
+       until a full-rate stall of 3 or more cycles, whose low run it shortens
+       from s + 1 to s - 1. A pool counter sized for 7 would wrap to 0 instead
+       and stop the input.
+     - moderate
+     - The specification's Reset section should say that reset clears the
+       return registers with the pool, and the two-lane reset case should
+       follow its mid-traffic reset with a full-rate burst and a stall of at
+       least 3 cycles.
+     - Bench run l2/reset catches a wrapped counter (missing beats after the
+       reset). An over-full pool is open.
+   * - 51
+     - A lane serves antenna ``l`` at t+3 and antenna ``l + 2`` one cycle
+       later. With the columns ordered 0, 2, 1, 3, lane 0 stands in antenna
+       2's column, so its far antenna 0 takes the early slot. Its sample and
+       old estimate leave the read registers beside its macros in column 0 at
+       t+2 and must reach the first multiply stage across the lane gap in one
+       cycle, up to about 500 um beyond the 150 um of column 0 that lane 0
+       reaches into. Lane 1's far antenna 3 takes the late slot and has two
+       cycles. The forward path is at the latency bound, so no stage can be
+       added.
+     - moderate
+     - Order the columns 2, 0, 1, 3 (antennas 2 and 0 west, 1 and 3 east), so
+       that each lane stands in the column of its first antenna and both
+       outer antennas take the late slot, whose held read register can stand
+       on the way across.
+     - Sign-off's slack check of ``wimble_chest_l2``. The documents give no
+       slack for the derivative's trials, so the path is open until then.
+   * - 52
+     - The floorplan text asked for about 1,480,000 um2 of rows and shrank the
+       bands by about 85 um, but its own terms (763,181 um2 of cells, taps and
+       spares at 1.7% and 2.6% of the rows, 55% in all) ask for about
+       1,505,000 um2, which is about 77 um of band height below the four-lane
+       rows. The rows that it keeps (1,490,338 um2) fill to 55.5%, as the text
+       says, so only the derivation was off.
+     - minor
+     - The specification's Floorplan at two lanes now gives about
+       1,505,000 um2 and 77 um, and says that the bands lose 84 um to the
+       heights that the placement trials settled.
+     - ``make check-floorplan LANES=2`` (starting utilization within 1% of
+       55%, spares counted).
+   * - 53
+     - The crossing sides stay those of four lanes, so each outer column's
+       450 um crossing box lies in band 1 on the side of its lane gap, the
+       same strip into which the inner column's units reach 150 um. The
+       antenna's smoothing delay lines (about 24,000 um2), the lane's delay
+       lines and the lane's own logic meet there in 130 um of band height.
+       The documents give no fill by region for l2-r02c or l2-r03, so whether
+       the strip overfills, as the 250 and 300 um boxes did, cannot be judged.
+     - question
+     - The floorplan text should give the fill of each region in the
+       derivative's last placement, as the layout flow's notes do for four
+       lanes (Sizing the bands), and say which region takes the shared strip.
+     - Open.
+   * - 54
+     - The verification plan's Respin A1 section gives the four-lane edges
+       only (set at 18, sample at 8), and its rule that the bench fails if
+       ``fft_ready`` falls, with each beat accepted 1 + gap edges after the
+       one before, cannot hold under the alternation. Its Not covered list
+       still says that the A1 runs never run at two lanes, while the two-lane
+       cases' notes run them with ``scripts/a1_bench.sh --lanes 2``. The
+       interface's status word table gave bit 9's sample edge for four lanes
+       only.
+     - minor
+     - The interface's status word table now gives 9 edges with two lanes.
+       The verification plan should give the two-lane edges (20 and 9), say
+       that at two lanes the generator follows ``fft_ready`` edge by edge
+       through the pool and the alternation, and take two lanes off its Not
+       covered list.
+     - ``scripts/a1_bench.sh --lanes 2`` runs the A1 cases on the two-lane
+       block. The plan's text is open.
+   * - 55
+     - The integration notes describe the four-lane block only. At the
+       derivative's height of 1618.40 um the four-lane top ``vccd1`` strap
+       (centre 1664.64 um) lies outside the die, which leaves 15 ``vccd1``
+       straps (32.64 to 1555.84 um) and 15 ``vssd1`` straps (87.04 to
+       1610.24 um), each with two feed pins. The outline, pin spans and views
+       of ``wimble_chest_l2`` are not given for the chip.
+     - minor
+     - A section of the integration notes for the derivative with its
+       outline, strap table, pin spans and views, taken from its own layout.
+     - Open.
+   * - 56
+     - The specification called l2-r01 (64,312 cells at 9.259 ns) the first
+       synthesis of the derivative, while the run records and row 27 give
+       64,401 cells at two lanes in r01.
+     - minor
+     - The specification's Two-lane derivative now calls l2-r01 the
+       derivative's own first synthesis and gives r01's count beside it.
+     - None needed, a wording correction.
+   * - 57
+     - The four-lane A1 cases ``pilot_late`` and ``pilot_set_wins`` place the
+       failure 6 to 10 edges ahead of the configuration beat. At two lanes
+       beats 47 to 51 take 10 edges behind pilot 46 and the set meets the
+       clear at ``t_s - t_d = 11``, an odd distance, so the four-lane files
+       would test other words than they claim.
+     - moderate
+     - Two-lane versions of both cases. In ``pilot_late`` the clearing
+       configuration beats 0 to 3 cycles after the symbol come 12 or 14 edges
+       after the failure and show it in their own word, and only the beat
+       that breaks the symbol right behind pilot 46 (2 edges) comes ahead of
+       the set. In ``pilot_set_wins`` the configuration beat takes the place
+       of beat 51 behind a one-cycle decoder stall, so the set and the clear
+       meet at 11 edges. The generator follows ``fft_ready`` edge by edge and
+       gives the A1 model those edges.
+     - ``scripts/a1_bench.sh --lanes 2``, whose generator also stops if any
+       other A1 run differs at two lanes from its four-lane files.
+   * - 58
+     - The four-lane workload follows each 364-beat symbol period with 500
+       idle cycles. At two lanes its beats take 728 cycles, so the same file
+       gives periods of 1,228 cycles and never reaches the full load of seven
+       channels every 8 us.
+     - moderate
+     - A two-lane workload with the same beats and expected outputs and gaps
+       of 136 cycles (122 after a period of configuration and training
+       beats), so that the periods start 864 cycles apart. A1's expectations
+       for it equal A0's, because the power floor rejects no beat of it.
+     - Bench run l2/workload (``make bench-l2``), ``make cases-l2``, and its
+       A1 version in ``scripts/a1_bench.sh --lanes 2``.
+   * - 59
+     - The derivative's placement leaves 10,137 tracks of global-route
+       overflow (l2-r03), and the plan routes it on the four-lane criterion,
+       under which detailed routing starts when the overflow has free tracks
+       beneath it and setup is nearly met. The specification gives the
+       overflow of l2-r02c and l2-r03 but only "the same setup slack" for
+       them, so the second half of the criterion cannot be judged from the
+       documents.
+     - moderate
+     - The four-lane criterion stands. Overflow with free tracks beneath it
+       is absorbed by detailed routing (specification, Floorplan, r18 to r22,
+       and row 26). Bands of 130 and 191 um in place of 115 and 200 um cut the
+       overflow from 15,172 to 10,137 tracks, all with free tracks beneath
+       them. No setup figure is given for the derivative.
+     - Run r18 for the four-lane criterion, and sign-off's checks of
+       ``wimble_chest_l2`` and ``wimble_chest_l2-a1`` once the derivative is
+       routed. The setup figure at placement is open.
+   * - 60
+     - The requirements aim at 30 minutes of CI with both flows in it. The
+       README records 1,360 s for ``make ci`` on a clean clone with the
+       four-lane flow alone, and the derivative's flow, bench and A1 bench
+       are not in it, so both flows together have not been timed.
+     - moderate
+     - None yet.
+     - open: CI's wall time is recorded in the README
+   * - 61
+     - The four-lane rule that a stall of s cycles holds ``fft_ready`` low for
+       exactly s cycles fails at two lanes, because the low cycle of the
+       alternation follows every high one, and a low run of one cycle needs
+       no stall at all.
+     - moderate
+     - A stall of s cycles holds ``fft_ready`` low for at most s + 1 cycles,
+       exactly s + 1 at full rate (specification, Ports at two lanes, and the
+       interface's meeting rules, with the exception of row 48). The two-lane
+       bench takes a low run of one cycle as the alternation, needs a stall
+       of s cycles within the window for a longer one, and checks exactly
+       s + 1 in the full-rate stalls run. In the random runs only the rule
+       against two high edges in a row applies.
+     - Bench runs l2/stalls and random seeds 1 and 2, and ``make bench-l2-bad``
+       (a two-lane bench on the four-lane block fails on two high edges in a
+       row, a four-lane bench on the two-lane block on ``fft_ready`` low with
+       ``dec_ready`` high).

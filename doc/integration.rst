@@ -276,6 +276,77 @@ gated trees, one gate deeper than the taps' own, ended up to 1.6 ns apart
 from them, and the pads that even them out cost as much latency as the trunk
 saved. ``runs/r35_clock_trunk.rst`` gives the figures and what limits them.
 
+Clock tree of the two-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's aims at ss on sign-off's extraction are at most 0.25 ns of
+skew over registers and SRAM clock pins and a mean latency of at most
+4.0 ns. Its die is 82 um lower than the four-lane one and has 16,742 sinks
+against about 18,100, so the builder's tree should need the same levels as
+r33's (9 to 13) and the same 1.4 to 1.6 ns to bring the clock from the pin on
+the south edge to the bands. r34 to r37 measured about 0.45 ns a stage for a
+planned trunk of ``clkbuf_16`` cells 500 um apart, and showed that the builder
+leaves the gated trees, one gate deeper, unbalanced against a trunk's taps,
+so a planned trunk would cost as much latency as the builder's upper tree and
+would not shorten it. The first runs (l2-r02 and l2-r03) built the builder's
+tree with release 1.2's settings before this plan was written, so the plan
+takes that tree as the first of three attempts, each aimed at one of the
+causes that r33, r54 and l2-r02 showed:
+
+#. The builder's tree with release 1.2's settings and the delay cells ahead
+   of late captures (l2-r04). We expected about r33's 4.47 ns mean, less the
+   lower band 1, and the skew that the delay cells spend on purpose on top of
+   the builder's 0.25 ns bound.
+#. The same tree without the delay cells (``capture_delay_cells`` 0 and no
+   ECO captures), because on r54 they set the latest arrivals. We expected
+   the skew of the gated trees alone, about 0.7 ns, and no gain in latency.
+#. Non-default rules on every level of the tree and at most 400 um between
+   its cells, because the first three levels of l2-r02 took 1.7 ns over about
+   1,300 um of wire. We expected the upper levels to speed up.
+
+The figures at ss, from ``scripts/clock_tree.tcl`` on the flow's own
+extraction (the routed layout where it exists, else the tree stage's
+placement wires), are:
+
+.. list-table:: Clock tree attempts of the derivative
+   :header-rows: 1
+
+   * - Attempt
+     - Stage measured
+     - Mean latency
+     - Spread of late arrivals
+     - Levels
+     - Setup
+   * - 1, l2-r04
+     - routed, before the ECO
+     - 4.660 ns
+     - 1.090 ns
+     - 10 to 13
+     - -0.08 ns at the route stage, met by sign-off after the ECO
+   * - 2, no delay cells
+     - routed, before the ECO
+     - 4.672 ns
+     - 0.751 ns
+     - 10 to 13
+     - -1.57 ns at the route stage, on captures from the FFT ports
+   * - 3, rules on every level
+     - tree stage, placement wires
+     - 6.455 ns
+     - 0.436 ns
+     - 17 to 19
+     - -0.51 ns at the tree stage
+
+None meets the aims. The delay cells cost about 0.34 ns of spread, but
+without them the captures from the FFT ports miss setup by up to 1.57 ns,
+because the port budgets count from the tree's mean arrival while the
+scheduler's input registers and gates sit at the west edge, early in the
+tree. Rules on every level kept the skew to 0.44 ns but doubled the levels,
+because the builder then places its cells at most 400 um apart and fans out
+less. What limits the mean is the upper tree from the pin on the south edge,
+1.5 to 1.7 ns to the bands in every attempt, and what limits the skew are the
+gated trees and the delay cells. The derivative keeps attempt 1. Its figures
+on sign-off's extraction are in the README.
+
 Port budgets
 ------------
 

@@ -177,8 +177,8 @@ A configuration beat returns this word in ``dec_soft`` of its status beat.
      - Reserved, 0 in A0. In A1, pilot failure, sticky: a data beat of a trained
        channel failed validation's level comparison on a pilot subcarrier. It is
        sampled and cleared (bit 7 of the configuration beat) when combine forms
-       the status beat, 8 edges after acceptance (see the specification,
-       Metal-only respin A1).
+       the status beat, 8 edges after acceptance and 9 with two lanes (see the
+       specification, Metal-only respin A1).
    * - 11:10
      - Modulation of the beat's channel after this beat
    * - 16:12
@@ -257,7 +257,8 @@ Where requests meet
        cycles as the stall; the queue never overflows. With two lanes
        ``fft_ready`` is never high at two edges in a row, and a stall of ``s``
        cycles holds it low for at most ``s + 1`` cycles, exactly ``s + 1`` at
-       full rate (specification, Two-lane derivative).
+       full rate unless a bubble follows the stalled beat (specification,
+       Two-lane derivative).
    * - A read and a write of one SRAM address in one cycle
      - Never happens; the specification, Memories, shows why.
    * - Symbol store bank of a channel

@@ -720,8 +720,9 @@ the same two changes by the same metal-only rules.
 
 Each lane serves antennas ``l`` and ``l + 2`` on alternate cycles, so a beat
 takes two cycles and a symbol period at full load has 728 busy cycles of 864.
-The first synthesis of the derivative counted 64,312 cells at 9.259 ns (run
+The derivative's own first synthesis counted 64,312 cells at 9.259 ns (run
 l2-r01) against 91,667 for the four-lane layout r54 at 8.333 ns. The
+project's first synthesis (r01) had counted 64,401 cells at two lanes. The
 requirements' estimate, a third below 84,000 or about 56,000 cells, is
 corrected to about 64,000 for the derivative. The lanes hold 38% of the
 cells and the smoothing units 43%.
@@ -745,7 +746,12 @@ A decoder stall of ``s`` cycles (cycles with ``dec_valid`` high and
 holds ``fft_ready`` low for at most ``s + 1`` cycles in a row: the ``s``
 cycles of the stall and the low cycle of the alternation that follows every
 high one. At full rate, with a beat offered at every high edge, a stall that
-reaches ``fft_ready`` holds it low for exactly ``s + 1`` cycles. A low run of
+reaches ``fft_ready`` holds it low for exactly ``s + 1`` cycles, unless a
+bubble was accepted behind the stalled beat. Such a bubble returns its credit
+when it reaches the queue, while the stall still holds the beats ahead of it,
+so it ends the low run early or splits it in two. A 2-cycle stall with a
+bubble right behind the stalled beat holds ``fft_ready`` low for 2 cycles,
+and every later acceptance moves to the other edge parity. A low run of
 one cycle is the alternation and needs no stall. Beats accepted after the run
 leave at ``t + 10`` again, and beats that were inside during the stall leave
 up to ``s`` cycles late. The queue's 16 entries still exceed the pool.
@@ -818,8 +824,9 @@ and l2-r02b).
 
 The outline keeps the four-lane width and lowers the bands. The rows must hold
 the cells, the taps (about 1.7% of the rows) and the spare clusters (2.6%) at
-55%, which asks for about 1,480,000 um2 of rows. Every um of band height gives
-about 3,350 um2, so the bands shrink by about 85 um from 405 um::
+55%, which asks for about 1,505,000 um2 of rows. Every um of band height gives
+about 3,350 um2, so the bands could lose about 77 um of their 405 um. They
+lose 84 um, to the heights that the placement trials below settled::
 
    width   20 + 4 x 683.1 + 2 x 60 + 495.3 + 20            = 3387.44 um on the site grid
    height  15 + 3 x 416.54 + 191 + 130 + 15                 = 1618.40 um with row lifts
@@ -849,8 +856,10 @@ later stays for the next word.
 Two consequences for the cases follow. Without a stall a beat is accepted
 only at every other edge, so every acceptance falls on one edge parity and
 ``t_s - t_d`` is even. The boundary at which a set and a clear meet at one
-edge (``t_s - t_d = 11``) can then be reached only after a decoder stall of
-odd length. And with beats back to back, a configuration beat that follows
-pilot 46 after beats 47 to 51 comes 12 edges after it, so a failure of
-pilot 46 is in that configuration beat's own word, where with four lanes
-(6 edges) it is in the next.
+edge (``t_s - t_d = 11``) can then be reached only after a decoder stall.
+Without bubbles in flight the stall must be of odd length, but a bubble
+behind the stalled beat can move the acceptances by an odd number of edges
+after an even stall (Ports at two lanes). And with beats back to back, a
+configuration beat that follows pilot 46 after beats 47 to 51 comes 12 edges
+after it, so a failure of pilot 46 is in that configuration beat's own word,
+where with four lanes (6 edges) it is in the next.
