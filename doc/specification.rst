@@ -822,17 +822,25 @@ The antennas' smoothing delay lines grew to about 24,000 um2 each at two lanes,
 which overfilled crossing boxes of 250 and 300 um (placement trials l2-r02a
 and l2-r02b).
 
-The outline keeps the four-lane width and lowers the bands. The rows must hold
-the cells, the taps (about 1.7% of the rows) and the spare clusters (2.6%) at
-55%, which asks for about 1,505,000 um2 of rows. Every um of band height gives
-about 3,350 um2, so the bands could lose about 77 um of their 405 um. They
-lose 84 um, to the heights that the placement trials below settled::
+The outline keeps the four-lane arrangement and lowers the bands. The rows
+must hold the cells, the taps (about 1.7% of the rows) and the spare clusters
+(2.6%) at 55%, which asks for about 1,505,000 um2 of rows. Every um of band
+height gives about 3,350 um2, so the bands could lose about 77 um of their
+405 um. They lose 84 um, to the heights that the placement trials below
+settled, and the west end grows to 35 um::
 
-   width   20 + 4 x 683.1 + 2 x 60 + 495.3 + 20            = 3387.44 um on the site grid
-   height  15 + 3 x 416.54 + 191 + 130 + 15                 = 1618.40 um with row lifts
+   width   35 + 4 x 683.1 + 2 x 60 + 495.3 + 20            = 3402.62 um on the site grid
+   height  15 + 3 x 416.54 + 193 + 128 + 15                 = 1610.24 um with row lifts
 
-The die is 5.48 mm2 (2.09:1), within the derivative's 5.5 mm2. The rows hold
-1,490,338 um2, which the cells, taps and spares fill to 55.5% at the start of
+The west end is wider because the scheduler's sample registers stand at the
+west edge in band 2 and drive the write data of antenna 0's store A, whose
+wires run round the west end of the middle row. With the four-lane end of
+20 um no rows stood there, and the repairs' buffers on those wires left slews
+of up to 2.8 ns (l2-r04). At 35 um a strip of rows 20 um wide stands beside
+each macro row.
+
+The die is 5.48 mm2 (2.11:1), within the derivative's 5.5 mm2. The rows hold
+1,493,113 um2, which the cells, taps and spares fill to 55.4% at the start of
 placement. Band 1 carries the forward products and all crossings on its way to
 the centre, and a first outline with bands of 115 and 200 um overflowed the
 placement's global route by 15,172 tracks, most of them in band 1; bands of

@@ -274,6 +274,15 @@ foreach load [$port_net getITerms] {
 if {$port_buffer eq ""} { error "a1_eco: fft_data\[7\] has no port buffer of its own" }
 set clear_input [output_net $port_buffer]
 
+# On the two-lane layout tag field 9 clocks 0.3 ns after the port's reference and missed hold by
+# 0.08 ns from the port buffer, a clkbuf_1 that the new branch also overloaded, so there the
+# branch starts at a spare MUX2 beside the buffer.
+set hold_delays [expr {$lane_delay > 0}]
+if {$hold_delays} {
+  set clear_delay [gate mux2 clear_delay [centre $port_buffer] A0 $clear_input]
+  set clear_input [output_net $clear_delay]
+}
+
 # power comparator
 # Q is below 2^10 when bits 10 to 32 are all low. A tree of NOR2 and NAND2 takes the OR of bits
 # 10 to 25 and of bits 26 to 32, and a last NOR2 of the two feeds the stage-7 flop.
@@ -363,7 +372,14 @@ set previous $power_low
 set stage [expr {8 + $lane_delay}]
 foreach point [along [way [centre $power_low] [centre $accept]] [expr {$accept_stage - $stage}]] {
   set pipe [flop power_low_pipe_$stage $point]
-  drive $pipe D [output_net $previous]
+  # Neighbouring stages in clusters on different clock leaves missed hold by 0.01 ns at two
+  # lanes, so there each stage takes its input through a spare MUX2.
+  if {$hold_delays} {
+    set delay [gate mux2 power_low_delay_$stage $point A0 [output_net $previous]]
+    drive $pipe D [output_net $delay]
+  } else {
+    drive $pipe D [output_net $previous]
+  }
   set previous $pipe
   incr stage
 }

@@ -10,8 +10,12 @@ set layout_sdc constraints/wimble_chest_layout.sdc
 # Antennas 0 and 2 share lane 0 and stand west of the centre column, antennas 1 and 3 with
 # lane 1 east of it, so that each lane sits between the two columns that it serves.
 set column_antennas {0 2 1 3}
-set band1_height 130.0
-set band2_height 191.0
+set band1_height 128.0
+set band2_height 193.0
+# The scheduler's sample registers at the west edge drive antenna 0's store A round the west end
+# of the middle row. With 20 um there, no rows stood beside the macro, and the repairs' buffers
+# on those wires left slews of up to 2.8 ns (l2-r04); 35 um leaves a 20 um strip of rows.
+set west_end 35.0
 set utilization_tolerance 0.01
 set utilization_spares 1
 

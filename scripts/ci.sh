@@ -52,6 +52,11 @@ function_steps() {
   step sram_gates_bad "" make check-sram-gates-bad
   step a1_bench "" bash scripts/a1_bench.sh
   step signoff_function "" make signoff-function
+  step bench_l2 "" make bench-l2
+  step bench_l2_bad "" make bench-l2-bad
+  step cases_l2 "" make cases-l2
+  step a1_bench_l2 "" bash scripts/a1_bench.sh --lanes 2
+  step signoff_function_l2 "" make signoff-function LANES=2
 }
 
 # layout at full size, then its checks; the sign-off groups run beside the own checks
@@ -69,20 +74,42 @@ layout_steps() {
   wait
 }
 
+# the two-lane derivative's layout and checks, beside the four-lane one
+layout_steps_l2() {
+  step flow_l2 "" make finish LANES=2 || return 0
+  step flow_gate_l2 "" python3 scripts/flow_gate.py build/flow_lanes2
+  step signoff_slack_l2 "" make signoff-slack LANES=2 &
+  step respin_a1_l2 "" make LANES=2 a1-finish a1-synth-eco a1-equiv xor &
+  step signoff_early_l2 "" make signoff-early LANES=2
+  step floorplan_l2 "" make check-floorplan LANES=2
+  step floorplan_bad_l2 "" make check-floorplan-bad LANES=2
+  step spare_coverage_l2 spare_coverage make check-spares LANES=2
+  step scan_flush_l2 "" make check-scan-flush LANES=2
+  step equivalence_l2 "" make equiv LANES=2
+  wait
+}
+
 start=$SECONDS
 function_steps &
+layout_steps_l2 &
 layout_steps
 wait
 
 order="model cases bench reset_xcheck sram_gates sram_gates_bad a1_bench signoff_function flow flow_gate signoff_early
-  floorplan floorplan_bad signoff_slack signoff_slack_120 spare_coverage scan_flush equivalence respin_a1"
+  floorplan floorplan_bad signoff_slack signoff_slack_120 spare_coverage scan_flush equivalence respin_a1
+  bench_l2 bench_l2_bad cases_l2 a1_bench_l2 signoff_function_l2 flow_l2 flow_gate_l2 signoff_early_l2 floorplan_l2
+  floorplan_bad_l2 signoff_slack_l2 spare_coverage_l2 scan_flush_l2 equivalence_l2 respin_a1_l2"
 passed=0
 failed=0
 listed=0
 for name in $order; do
   verdict=$logs/$name.verdict
   if [ ! -f "$verdict" ]; then
-    [ -f "$logs/flow.verdict" ] && grep -q '^FAIL' "$logs/flow.verdict" && continue
+    case $name in
+      *_l2) flow_verdict=$logs/flow_l2.verdict ;;
+      *) flow_verdict=$logs/flow.verdict ;;
+    esac
+    [ -f "$flow_verdict" ] && grep -q '^FAIL' "$flow_verdict" && continue
     printf 'FAIL   %-18s left no verdict\n' "$name"
     failed=$((failed + 1))
     continue
