@@ -21,8 +21,13 @@ VIEWS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram).lib $(FLOW_DIR)/views
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 # FLOW_SETTINGS may name a file of settings that overrides flow/settings.tcl for a trial layout.
-# The two-lane derivative takes its own settings on top of the four-lane ones.
-FLOW_SETTINGS ?= $(if $(filter 2,$(LANES)),flow/settings_l2.tcl)
+# The two-lane derivative takes its own settings on top of the four-lane ones. A make called from
+# another one inherits the exported FLOW_SETTINGS, empty at four lanes, so an empty value counts
+# as none given.
+FLOW_SETTINGS ?=
+ifeq ($(strip $(FLOW_SETTINGS)),)
+FLOW_SETTINGS := $(if $(filter 2,$(LANES)),flow/settings_l2.tcl)
+endif
 FLOW_BASE := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(VIEWS) tools/tools.mk $(wildcard tools/hooks/*.tcl)
 FLOW_COMMON := $(FLOW_BASE) $(FLOW_SETTINGS)
 
