@@ -539,3 +539,58 @@ on estimated wires, and the tree's buffers and levels.
      - 0
      - 4,825,098
      - the layout of release 1.2; sign-off figures in signoff.csv; the last whole run, the views and the runs with the release bars in r54_release_1_2.rst
+   * - l2-r01
+     - b983671
+     - synthesis of the two-lane derivative
+     - +0.11 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,280,713 with the SRAMs
+     - 64,312 cells; l2_r01_r05.rst
+   * - l2-r02
+     - working tree before 25a5d24
+     - detailed routing (placement trials a to c)
+     - -0.57 at the tree stage (-0.02 at placement)
+     - n/a
+     - n/a
+     - 4.43 to 4.96 at the tree stage
+     - 15,172
+     - 0
+     - n/a
+     - bands of 115 and 200 um; l2_r01_r05.rst
+   * - l2-r03
+     - 25a5d24
+     - ECO
+     - -0.96 after the third round
+     - -2.75
+     - 0.00
+     - 3.91 to 4.27 at the tree stage; 4.29 to 5.92 routed
+     - 10,137
+     - 0
+     - n/a
+     - bands of 130 and 191 um; clock tree attempts 2 and 3 beside it
+   * - l2-r04
+     - 5eb51c4
+     - finish
+     - sign-off ``--only``: +0.009 (ss)
+     - n/a
+     - +0.052 (ff)
+     - 3.91 to 4.27 at the tree stage
+     - 10,137
+     - 0
+     - n/a
+     - third ECO round kept the second's; electrical failed on four slews round the west end
+   * - l2-r05
+     - 80219d6
+     - finish
+     - sign-off ``--only``: +0.079 (ss)
+     - n/a
+     - +0.069 (ff)
+     - 4.57 to 5.66 after the ECO, on the flow's extraction
+     - 13,548
+     - 0
+     - n/a
+     - 35 um west end, bands of 128 and 193 um; slack and electrical pass; final.def 3a0e29de

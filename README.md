@@ -187,6 +187,66 @@ six levels of buffers up the centre column and along the middle row
 (`scripts/tree_picture.py`). `doc/clock_tree_r37.png` shows the planned trunk
 of r37, and `doc/clock_tree_r34.png` the builder's first levels at r34.
 
+## The two-lane derivative
+
+`wimble_chest_l2` is the same block with two equalizer lanes (`LANES = 2`,
+set by the define `WC_LANES` in `design_l2.json`), at 108 MHz on an outline
+of its own, and `wimble_chest_l2-a1` is respin A1 on it by the same
+metal-only rules. Each lane serves two antennas on alternate cycles, so a
+subcarrier takes two cycles, the latency is 10 cycles and `fft_ready` is high
+at most every other edge (specification, Two-lane derivative). Its levels
+include the locked limits `signoff/wimble_chest_l2.limits.toml` (112,000 cells,
+at most 5.5 mm2), and its configurations add a power goal of 199 mW, the
+four-lane part's budget at 108 MHz.
+
+![Layout of l2-r05, the two-lane derivative](doc/layout_l2.png)
+
+`make flow LANES=2` builds it in `build/flow_lanes2` with `flow/settings_l2.tcl`
+on top of the four-lane settings, and `make LANES=2 a1-finish a1-synth-eco`
+builds its A1 in `build/a1_l2`. The floorplan keeps the four-lane arrangement
+with the antennas reordered (0 and 2 west of the centre column, 1 and 3 east of
+it), each lane in the inner column of its pair, lower bands and a wider west
+end (specification, Floorplan at two lanes; `runs/l2_r01_r05.rst`).
+
+| Target at 108 MHz | Specification | 1.2: A0 (r54) | 1.2: A1 | Derivative: A0 (l2-r05) | Derivative: A1 | Run |
+|---|---|---|---|---|---|---|
+| Setup at ss | met, 9.259 ns | +0.955 ns | +0.955 ns | +0.079 ns | not yet run | 1.2: whole runs; derivative: `make signoff-slack LANES=2` on l2-r05 |
+| Hold at ff | met | +0.064 ns | +0.064 ns | +0.069 ns | not yet run | the same |
+| Electrical (slew, load) | within limits | pass | pass | pass | not yet run | the same |
+| Latency | at most 10 cycles | 9 cycles | 9 cycles | 10 cycles | 10 cycles | bench, workload (`l2/workload` for the derivative) |
+| Throughput | at most 864 cycles a symbol | 364 cycles | 364 cycles | 727 cycles (first to last acceptance of 364 beats) | the same | bench, workload |
+| Die area | 5.77 mm2 (four lanes), 5.5 mm2 (derivative), about 2:1 | 3387.44 x 1700.00 um (1.99:1) | the same | 3402.62 x 1610.24 um, 5.48 mm2 (2.11:1) | the same | floorplan stage |
+| Utilization at the start of placement | 55% | 57.1% (+-3 points) | unchanged | 55.6% with the spares (+-1 point) | unchanged | `make check-floorplan` |
+| Size | about 84,000 cells; about 64,000 for the derivative | 91,667 | 91,701 | 64,312 at synthesis | | synthesis (l2-r01) |
+| Metal-only respin | XOR empty outside mcon, met1 to met4, via1 to via3 | empty | | | not yet run | `make xor LANES=2` |
+
+The whole sign-off runs and the runs with the release bars of both derivative
+levels have not been made yet, so the derivative is not signed off and release
+1.3 is not named.
+
+### Clock tree of the derivative
+
+The integration notes (Clock tree of the two-lane derivative) give the plan
+and the three attempts, none of which meets the aims of at most 0.25 ns of
+skew and a mean latency of at most 4.0 ns at ss. The derivative keeps the
+builder's tree (attempt 1). Its figures at ss on the flow's own extraction
+(`scripts/clock_tree.tcl`), which sign-off's extraction has not yet replaced:
+
+| Figure | Aim | l2-r05 (attempt 1, after the ECO) |
+|---|---|---|
+| Latency, registers and SRAM clock pins | mean at most 4.0 ns | 4.57 to 5.66 ns, mean 4.80 ns |
+| Skew (spread of late arrivals) | at most 0.25 ns | 1.09 ns; 0.45 ns over ungated registers |
+| Levels | the same for each class from run to run | 9 to 15 |
+| Clock buffers | | 1,691, of them 55 `clkbuf_1` delay cells |
+
+What limits the mean is the upper tree from the `clk` pin on the south edge,
+1.5 to 1.7 ns to the bands, and what limits the skew are the gated trees and
+the delay cells ahead of late captures from the FFT ports. Without the delay
+cells the spread fell to 0.75 ns but the port captures missed setup by up to
+1.57 ns; rules on every level kept it to 0.44 ns and took the mean to 6.5 ns.
+
+![Clock tree of l2-r05, first six levels](doc/clock_tree_l2.png)
+
 ## Releases
 
 | Release | Commit | A0 | A1 | How to build |
