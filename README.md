@@ -300,8 +300,16 @@ Besides power, release 1.1 fixes these points of release 1.0:
   `scripts/a1_bench.sh` and the floorplan, spare, scan and equivalence checks
   ran in the CI dry run of 947f1ce on the same layouts. `make release` was run
   as a make target.
-- A1's level reads `build/a1/tree` and `build/a1/cases` by their fixed paths,
-  so a run with another `A1_DIR` needs `make a1-tree a1-cases` first.
+- Each A1 level reads its own folder by a fixed path, `build/a1` for the
+  four-lane levels and `build/a1_l2` for the derivative's, so a run with
+  another `A1_DIR` needs `make a1-tree a1-cases` (with `LANES=2` for the
+  derivative) first.
+- The two-lane derivative is not signed off yet: its whole runs, its runs
+  with the release bars, its hand-off views and a CI run with its flow are
+  still to be made, and its clock tree misses the aims (see
+  [Clock tree of the derivative](#clock-tree-of-the-derivative)). At two
+  lanes the specification's stall rule has an exception for a bubble behind
+  the stalled beat (design review row 48) that no case covers.
 - The clock tree's aims for the 120 MHz grade, a mean latency of 3.5 ns and
   0.20 ns of skew at ss, are not met (4.96 ns and 1.01 ns on r54); see
   [Clock tree](#clock-tree).
@@ -340,14 +348,17 @@ that a clean clone starts with it empty.
 
 | Command | Does |
 |---|---|
-| `make ci` | every check of a landing: model tests, bench, A1 bench, reset check, SRAM port-gate check and its bad input, function sign-off with mutants and coverage, the flow at full size, A1's ECO and equivalence, the layout XOR, flow gate, floorplan check, early sign-off, sign-off's slack and electrical groups at 108 MHz and at the 120 MHz grade, spare coverage, scan flush, equivalence |
+| `make ci` | every check of a landing: model tests, bench, A1 bench, reset check, SRAM port-gate check and its bad input, function sign-off with mutants and coverage, the flow at full size, A1's ECO and equivalence, the layout XOR, flow gate, floorplan check, early sign-off, sign-off's slack and electrical groups at 108 MHz and at the 120 MHz grade, spare coverage, scan flush, equivalence; and the same for the two-lane derivative, its flow beside the four-lane one, with its lane-aware bench, bad-lanes bench, cases and A1 bench |
 | `make bench` | the testbench, twelve runs |
-| `make flow` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, three ECO rounds and GDS under `build/flow` |
+| `make bench-l2`, `make bench-l2-bad` | the twelve runs of the two-lane derivative; benches of one lane count on the block of the other, which must fail |
+| `make cases-l2`, `scripts/a1_bench.sh --lanes 2` | the derivative's cases against the generator; A1's bench and cases at two lanes |
+| `make flow` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, three ECO rounds and GDS under `build/flow` (`LANES=2`: the derivative under `build/flow_lanes2`, and A1's targets under `build/a1_l2`) |
 | `make a1-finish` | respin A1: the patched tree, its synthesis, the metal-only ECO on A0's routed database, and its GDS under `build/a1` |
 | `make xor` | the layout XOR of A1 against A0 on every layer but mcon, met1 to met4 and via1 to via3 |
 | `make views` | the hand-off views of A0 and A1 for both grades: GDS, LEF, netlist, SDC, SPEF per corner, Liberty and timing reports per corner and grade (and for scan shift), the IR report of each grade, and A1's XOR; each view read back (integration notes, Views) |
 | `make signoff` | the own checks and the whole sign-off runs of A0 and A1 at 108 MHz, then those of the 120 MHz grade, each run recorded in `runs/signoff.csv` |
 | `make release` | the four levels' sign-off runs with the release bars, after `make signoff` |
+| `make signoff-l2`, `make release-l2` | the derivative's own checks and whole runs of A0 and A1, recorded; its two runs with the release bars |
 | `make signoff-slack-120` | sign-off's slack and electrical groups of the 120 MHz grade on the flow's layout |
 | `make clock-tree` | the clock tree's figures at ss: latency by class of sink, levels, cells, port registers, clock power (`TREE_SPEF` may name sign-off's SPEF) |
 | `make tree-picture` | a picture of the tree's top levels from the tree stage's DEF |
