@@ -334,7 +334,7 @@ Not covered
 -----------
 
 * At two lanes the bench runs at RTL only, and every run but the workload
-  replays a case written for four lanes.
+  and reset replays a case written for four lanes.
 * Rounding of old estimates at read exponents above 12 changes no output in
   any run, because such antennas are weak and their share is shifted away.
 * The A1 bench in sign-off holds twelve runs, the most that sign-off takes:

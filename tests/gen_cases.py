@@ -1136,13 +1136,18 @@ def pilots():
     return run
 
 
-def reset():
+def reset(lanes=4):
     """Reset while idle and in mid-traffic, with the first beat in the first ready cycle."""
-    run = Run("reset", 8)
+    run = Run("reset", 8, lanes=lanes)
     links = [Link(run.rng, level, snr_db=30) for level in (-2, -5, -8)]
     modulations = (QPSK, QAM16, QPSK)
+
+    # With two lanes fft_ready is low in the cycle right behind an accepted beat and
+    # high in the next, so a reset that acts an edge late would not show there. An
+    # odd gap behind the last accepted beat asserts reset while fft_ready is high.
+    parity = 1 if lanes == 2 else 0
     run.status(0, expect_trained=0)
-    run.reset(cycles=3, gap=20)
+    run.reset(cycles=3, gap=20 + parity)
     run.status(1, expect_trained=0, order=0, malformed=0)
 
     def start():
@@ -1158,7 +1163,7 @@ def reset():
     # mid-traffic, while the decoder stalls
     run.symbol(links[0], 0)
     run.symbol(links[1], 1, subcarriers=range(26), stalls={22: 5})
-    run.reset(cycles=2)
+    run.reset(cycles=2, gap=parity)
     sent = run.symbol(links[0], 0)
     run.check(all(o.soft == 0 for o in sent.outputs.values()), "channel 0 stayed trained through reset")
     run.symbol(links[1], 1, subcarriers=range(26, SUBCARRIERS))
@@ -1166,9 +1171,19 @@ def reset():
     start()
     run.status(2, expect_trained=7, order=1, malformed=0, clear=True)
 
+    # Two lanes: in full-rate data, once right behind a beat, while the output of
+    # the beat five ahead is in the output register, and once a cycle later, while
+    # fft_ready is high.
+    if lanes == 2:
+        for channel, gap in ((0, 0), (1, 1)):
+            run.symbol(links[channel], channel, subcarriers=range(30))
+            run.reset(cycles=2, gap=gap)
+            run.status(channel, expect_trained=0, order=0, malformed=0)
+            start()
+
     # single-cycle reset right behind a training symbol
     run.symbol(links[2], 2, TRAINING)
-    run.reset(cycles=1)
+    run.reset(cycles=1, gap=parity)
     sent = run.symbol(links[2], 2)
     run.check(all(o.soft == 0 for o in sent.outputs.values()), "channel 2 stayed trained through reset")
     start()
@@ -1176,7 +1191,7 @@ def reset():
         run.decided(run.symbol(links[channel], channel), f"channel {channel} decided wrongly")
 
     # reset at the end, then one more beat
-    run.reset(cycles=6, gap=30)
+    run.reset(cycles=6, gap=30 + parity)
     run.status(0, expect_trained=0, order=0, malformed=0)
     return run
 
@@ -1317,10 +1332,13 @@ RUNS = {
 }
 
 
-# Only these runs have cases of their own at two lanes. The others give the same
-# expectations with either lane count and run from their four-lane files.
+# Only these runs have cases of their own at two lanes: the workload, whose idle gaps
+# follow the two-cycle beat, and reset, whose resets are timed against the two-lane
+# fft_ready. The others give the same expectations with either lane count and run
+# from their four-lane files.
 TWO_LANE_RUNS = {
     "workload": lambda: workload(lanes=2),
+    "reset": lambda: reset(lanes=2),
 }
 LANE_RUNS = {4: RUNS, 2: TWO_LANE_RUNS}
 
