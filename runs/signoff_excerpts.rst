@@ -9,6 +9,37 @@ The times that a run prints for each check are end times counted from the
 start of the run. The excerpts of release 1.0 stand in this file at commit
 51565ad.
 
+Worst setup paths of release 1.2's levels
+-----------------------------------------
+
+The whole runs' excerpts below give each level's slack but not its path. The
+slack groups (``--only slack``) of all four levels, run again on r54 and its
+A1 as ``make flow`` and ``make a1-finish a1-synth-eco`` rebuilt them from the
+sources of commit 80219d6 (``final.def`` sha256 9895ecfb and 71c42f4e, equal
+to the byte to the released layouts), name the worst setup path at ss in the
+functional mode. It is the same path in every level, from lane 0's delay line
+of the previous sample to its validation product, and the slacks equal those
+of the recorded whole runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at ss
+     - Worst path
+   * - ``wimble_chest_120``
+     - +0.029 ns at 8.333 ns
+     - ``gen_lane[0].u_lane.previous_delay[12][8]`` to ``gen_lane[0].u_lane.u_check.product_qi[23]``
+   * - ``wimble_chest_120-a1``
+     - +0.029 ns at 8.333 ns
+     - the same
+   * - ``wimble_chest``
+     - +0.955 ns at 9.259 ns
+     - the same
+   * - ``wimble_chest-a1``
+     - +0.955 ns at 9.259 ns
+     - the same
+
 A0 at 120 MHz: ``wimble_chest_120`` on r54 (release 1.2)
 --------------------------------------------------------
 
