@@ -856,7 +856,12 @@ registered at stage 8 (``u_combine.power_low``) and carried by eleven
 registers (``u_validate.power_low_pipe[9]`` to ``[19]``) to the accept
 register at stage 20, so the change takes 12 spare scan flops for the power
 term and one for the pilot-failure bit. The pilot subcarrier is decoded from
-antenna 1's smoothing tag at stage 19. The pilot-failure bit is set at
+antenna 1's smoothing tag at stage 19. On the derivative's layout the clear
+bit's register clocks about 0.3 ns after the port's reference, and two power
+flag stages on different clock leaves missed hold by 0.01 ns, so the clear
+bit's branch starts at a spare MUX2 beside the port buffer and each power flag
+stage takes its input through a spare MUX2. A1 on l2-r05 uses 71 spares
+(13 scan flops, 10 NAND2, 18 NOR2 and 30 MUX2) against 58 on r54. The pilot-failure bit is set at
 ``t_d + 20`` and sampled and cleared at ``t_s + 9``, so a status word includes
 the failures of data beats with ``t_s - t_d >= 12``, and a failure found
 later stays for the next word.
