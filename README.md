@@ -210,9 +210,14 @@ end (specification, Floorplan at two lanes; `runs/l2_r01_r05.rst`).
 
 | Target at 108 MHz | Specification | 1.2: A0 (r54) | 1.2: A1 | Derivative: A0 (l2-r05) | Derivative: A1 | Run |
 |---|---|---|---|---|---|---|
-| Setup at ss | met, 9.259 ns | +0.955 ns | +0.955 ns | +0.079 ns | not yet run | 1.2: whole runs; derivative: `make signoff-slack LANES=2` on l2-r05 |
+| Setup at ss | met, 9.259 ns | +0.955 ns | +0.955 ns | +0.079 ns | not yet run | 1.2: whole runs; derivative: whole run of `wimble_chest_l2` on l2-r05 (`runs/l2_r05_signoff.rst`) |
 | Hold at ff | met | +0.064 ns | +0.064 ns | +0.069 ns | not yet run | the same |
 | Electrical (slew, load) | within limits | pass | pass | pass | not yet run | the same |
+| Power on the workload at 9.259 ns | at most 199 mW | 194.79 mW | 194.83 mW | 230.81 mW on the two-lane workload: missed | not yet run | the same |
+| Static IR drop | 3% per rail | 1.33% | 1.33% | 1.78% (`vccd1`), 1.63% (`vssd1`) | not yet run | the same |
+| DRC | clean | clean | clean | two `ct.1_b` markers (two mcon vias overlapping at one pin): failed | not yet run | the same |
+| LVS, antennas, equivalence, gate-level simulation, mutants | pass | pass | pass | pass | not yet run | the same |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (drc, goals) | not yet run | the same |
 | Latency | at most 10 cycles | 9 cycles | 9 cycles | 10 cycles | 10 cycles | bench, workload (`l2/workload` for the derivative) |
 | Throughput | at most 864 cycles a symbol | 364 cycles | 364 cycles | 727 cycles (first to last acceptance of 364 beats) | the same | bench, workload |
 | Die area | 5.77 mm2 (four lanes), 5.5 mm2 (derivative), about 2:1 | 3387.44 x 1700.00 um (1.99:1) | the same | 3402.62 x 1610.24 um, 5.48 mm2 (2.11:1) | the same | floorplan stage |
@@ -220,9 +225,23 @@ end (specification, Floorplan at two lanes; `runs/l2_r01_r05.rst`).
 | Size | about 84,000 cells; about 64,000 for the derivative | 91,667 | 91,701 | 64,312 at synthesis | | synthesis (l2-r01) |
 | Metal-only respin | XOR empty outside mcon, met1 to met4, via1 to via3 | empty | | | not yet run | `make xor LANES=2` |
 
-The whole sign-off runs and the runs with the release bars of both derivative
-levels have not been made yet, so the derivative is not signed off and release
-1.3 is not named.
+`make signoff-l2` ran from a fresh clone of commit a4cfe84: it rebuilt l2-r05
+equal to the byte (`final.def` sha256 3a0e29de), passed the own checks, and
+stopped at A0's whole run, which ended in SIGNOFF FAIL on one DRC fault and the
+power goal; every other check passed (`runs/l2_r05_signoff.rst`). A1's own
+checks and whole run were then run from the same clone as
+`make LANES=2 signoff-a1` (see What is open). The derivative is therefore not
+signed off, and release 1.3 is not named.
+
+At two lanes every SRAM port is accessed every other cycle, so the closing
+edge after each access keeps the port's clock running through a symbol and
+the port gates save only the idle part of each period. On the two-lane
+workload, busy in 728 of every 864 cycles, the SRAMs' Liberty power is
+40.8 mW against r33's 21.1 mW on the four-lane workload, and the total
+230.81 mW misses the 199 mW goal; no attempt to reduce it has been made yet.
+By unit: smoothing units 52.3 mW, stores 21.4, lanes 16.4, the centre units
+15.8, and the tree, logic, repair and spares 87.5 mW (clock buffers 38.6,
+other logic 45.7), with the locked 37.5 mW of the macros on top.
 
 ### Clock tree of the derivative
 
