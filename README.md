@@ -28,6 +28,11 @@ the grade, a mean latency of 3.5 ns and 0.20 ns of skew, are not met. See
 Release 1.1 (layout r33, commit 91b2522) stays signed off at 108 MHz and
 buildable from its commit; see [Releases](#releases).
 
+**In progress: the two-lane derivative `wimble_chest_l2`** (layout l2-r05).
+Its first whole sign-off run fails on one DRC fault and on power (230.81 mW
+against 199 mW on the two-lane workload); every other check passes. See
+[The two-lane derivative](#the-two-lane-derivative).
+
 ## Targets and results
 
 The figures come from the sign-off runs named in the last column, whose
