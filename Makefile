@@ -240,7 +240,7 @@ signoff-a0: check-packages $(FLOW_DIR)/finish.odb
 
 signoff-a1: check-packages $(FLOW_DIR)/finish.odb
 	$(MAKE) a1-cases a1-synth a1-finish a1-synth-eco a1-equiv a1-equiv-bad xor xor-bad a1-gate-bench a1-gate-bench-bad
-	bash scripts/a1_bench.sh
+	bash scripts/a1_bench.sh $(if $(filter 2,$(LANES)),--lanes 2)
 	$(SIGNOFF_A1) --record $(SIGNOFF_FLAGS)
 
 # The two-lane derivative: its own checks and whole runs, A0 then A1, in one make.
