@@ -110,3 +110,35 @@ gates save only the idle 136 cycles of each period. The SRAMs' Liberty power,
 (release 1.1's macro group of 58.63 mW less the locked 37.5 mW); r54's group
 at 108 MHz was not run again for this table. The 199 mW goal is missed
 by 31.8 mW; no attempt to reduce it has been made yet.
+
+A1 on l2-r05
+------------
+
+``make signoff-l2`` stops at the first failing run, so A1's own checks and
+whole run were then made in the same clone with ``make LANES=2 signoff-a1
+SIGNOFF_FLAGS="-j 12"``. Its A1 layout, equivalence and XOR targets had been
+built there by a separate ``make LANES=2 a1-cases a1-synth a1-finish
+a1-synth-eco a1-equiv a1-equiv-bad xor xor-bad`` while A0's run went on, and
+were up to date. A1's gate-level bench passed 4 of 4 runs (stalls and
+back_to_back on A1's synthesized and routed netlists) and rejected the bad
+netlist in 2 of 2. The recipe of that commit ran the four-lane A1 RTL bench
+(18 of 18); the two-lane one (``scripts/a1_bench.sh --lanes 2``, 18 of 18 in
+the working checkout) is what the recipe runs since the following commit. The
+whole run of ``wimble_chest_l2-a1`` ended in SIGNOFF FAIL after 3,169 s on
+the same two items as A0's::
+
+   PASS  frozen       9 of 9 items passed, 719 s
+   PASS  rtl          7 of 7 items passed, 1501 s
+   PASS  lvs          11 of 11 items passed, 1996 s
+   FAIL  drc          3 of 4 items passed, 3169 s
+           fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (1560.43, 150.88) in wimble_chest, (1560.43, 150.71) in wimble_chest
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail power_mw: 230.87 (at most 199)
+   figures: bench_latency_cycles=10 bench_symbol_cycles=727 synth_cells=64362 die_area_um2=5.479e+06 power_mw=230.87 period_ns=9.259 setup_slack_ns=0.078345 hold_slack_ns=0.010315
+   SIGNOFF FAIL wimble_chest_l2-a1 (not signed off): 27 passed; failed: drc, goals
+
+The DRC fault is A0's, which A1 keeps. Every other check passed: the frozen
+layers and cells, equivalence and the RTL proof against the patched RTL at two
+lanes, setup +0.078 ns and hold +0.010 ns, IR drop 1.78% and 1.63%, and the
+mutants with survivors 23 and 93. Its figures are not kept in
+``runs/signoff.csv`` either.

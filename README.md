@@ -215,27 +215,29 @@ end (specification, Floorplan at two lanes; `runs/l2_r01_r05.rst`).
 
 | Target at 108 MHz | Specification | 1.2: A0 (r54) | 1.2: A1 | Derivative: A0 (l2-r05) | Derivative: A1 | Run |
 |---|---|---|---|---|---|---|
-| Setup at ss | met, 9.259 ns | +0.955 ns | +0.955 ns | +0.079 ns | not yet run | 1.2: whole runs; derivative: whole run of `wimble_chest_l2` on l2-r05 (`runs/l2_r05_signoff.rst`) |
-| Hold at ff | met | +0.064 ns | +0.064 ns | +0.069 ns | not yet run | the same |
-| Electrical (slew, load) | within limits | pass | pass | pass | not yet run | the same |
-| Power on the workload at 9.259 ns | at most 199 mW | 194.79 mW | 194.83 mW | 230.81 mW on the two-lane workload: missed | not yet run | the same |
-| Static IR drop | 3% per rail | 1.33% | 1.33% | 1.78% (`vccd1`), 1.63% (`vssd1`) | not yet run | the same |
-| DRC | clean | clean | clean | two `ct.1_b` markers (two mcon vias overlapping at one pin): failed | not yet run | the same |
-| LVS, antennas, equivalence, gate-level simulation, mutants | pass | pass | pass | pass | not yet run | the same |
-| Verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (drc, goals) | not yet run | the same |
+| Setup at ss | met, 9.259 ns | +0.955 ns | +0.955 ns | +0.079 ns | +0.078 ns | 1.2: whole runs; derivative: whole runs of `wimble_chest_l2` and `wimble_chest_l2-a1` on l2-r05 (`runs/l2_r05_signoff.rst`) |
+| Hold at ff | met | +0.064 ns | +0.064 ns | +0.069 ns | +0.010 ns | the same |
+| Electrical (slew, load) | within limits | pass | pass | pass | pass | the same |
+| Power on the workload at 9.259 ns | at most 199 mW | 194.79 mW | 194.83 mW | 230.81 mW on the two-lane workload: missed | 230.87 mW: missed | the same |
+| Static IR drop | 3% per rail | 1.33% | 1.33% | 1.78% (`vccd1`), 1.63% (`vssd1`) | the same | the same |
+| DRC | clean | clean | clean | two `ct.1_b` markers (two mcon vias overlapping at one pin): failed | A0's two markers: failed | the same |
+| LVS, antennas, equivalence, gate-level simulation, mutants | pass | pass | pass | pass | pass, and the frozen layers and cells | the same |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (drc, goals) | SIGNOFF FAIL (drc, goals) | the same |
 | Latency | at most 10 cycles | 9 cycles | 9 cycles | 10 cycles | 10 cycles | bench, workload (`l2/workload` for the derivative) |
 | Throughput | at most 864 cycles a symbol | 364 cycles | 364 cycles | 727 cycles (first to last acceptance of 364 beats) | the same | bench, workload |
 | Die area | 5.77 mm2 (four lanes), 5.5 mm2 (derivative), about 2:1 | 3387.44 x 1700.00 um (1.99:1) | the same | 3402.62 x 1610.24 um, 5.48 mm2 (2.11:1) | the same | floorplan stage |
 | Utilization at the start of placement | 55% | 57.1% (+-3 points) | unchanged | 55.6% with the spares (+-1 point) | unchanged | `make check-floorplan` |
 | Size | about 84,000 cells; about 64,000 for the derivative | 91,667 | 91,701 | 64,312 at synthesis | | synthesis (l2-r01) |
-| Metal-only respin | XOR empty outside mcon, met1 to met4, via1 to via3 | empty | | | not yet run | `make xor LANES=2` |
+| Metal-only respin | XOR empty outside mcon, met1 to met4, via1 to via3 | empty | | | empty, 71 spares | `make xor LANES=2` |
 
 `make signoff-l2` ran from a fresh clone of commit a4cfe84: it rebuilt l2-r05
 equal to the byte (`final.def` sha256 3a0e29de), passed the own checks, and
 stopped at A0's whole run, which ended in SIGNOFF FAIL on one DRC fault and the
 power goal; every other check passed (`runs/l2_r05_signoff.rst`). A1's own
-checks and whole run were then run from the same clone as
-`make LANES=2 signoff-a1` (see What is open). The derivative is therefore not
+checks and whole run were then made in the same clone with
+`make LANES=2 signoff-a1`, on an A1 layout that a separate make had built
+there during A0's run; its gate-level bench passed, and its whole run failed
+on the same two items. The derivative is therefore not
 signed off, and release 1.3 is not named.
 
 At two lanes every SRAM port is accessed every other cycle, so the closing
