@@ -1,7 +1,7 @@
 Respin A1 change to rtl/ of A0, written by git diff. Apply it to a copy of the tree with patch -p1 at its root.
 
 diff --git a/rtl/wc_combine.sv b/rtl/wc_combine.sv
-index 632701c..de71963 100644
+index 632701c..da66639 100644
 --- a/rtl/wc_combine.sv
 +++ b/rtl/wc_combine.sv
 @@ -2,7 +2,9 @@
@@ -45,19 +45,31 @@ index 632701c..de71963 100644
    end
  
    // tags of the values held in each stage's registers
-@@ -131,6 +140,11 @@ module wc_combine
+@@ -131,6 +140,23 @@ module wc_combine
                   + 33'(cross_power[2]) + 33'(cross_power[3]);
    end
  
-+  // power term of the accept bit, low below 2^10
++  // block exponent of each stage's beat
++  logic [3:0] min_exponent_pipe [1:SUM];
++
 +  always_ff @(posedge clk) begin
-+    power_low <= sum_power[32:10] == '0;
++    min_exponent_pipe[1] <= tag0.min_exponent;
++    for (int s = 2; s <= SUM; s++) begin
++      min_exponent_pipe[s] <= min_exponent_pipe[s-1];
++    end
++  end
++
++  // power term of the accept bit
++  // Q counts the old estimate's power in units of 2^-xmin, so a fixed floor of
++  // 2^POWER_FLOOR_EXPONENT in units of H is Q >= 2^(POWER_FLOOR_EXPONENT + xmin).
++  always_ff @(posedge clk) begin
++    power_low <= (sum_power >> (POWER_FLOOR_EXPONENT + int'(min_exponent_pipe[SUM]))) == '0;
 +  end
 +
    // Threshold scale QT = Q * T as shifted terms, 2591 = 2^11 + 2^9 + 2^5 - 1
    // and 1264 = 2^10 + 2^8 - 2^4. Either negative term is inverted here and
    // its +1 added once below.
-@@ -283,6 +297,21 @@ module wc_combine
+@@ -283,6 +309,21 @@ module wc_combine
    assign decision_valid = decision_flag;
    assign decision_write = decision_flag;
  
@@ -80,10 +92,10 @@ index 632701c..de71963 100644
    logic [5:0][4:0] soft_values;
  
 diff --git a/rtl/wc_pkg.sv b/rtl/wc_pkg.sv
-index fd8338b..ddbb4d1 100644
+index fd8338b..fe17596 100644
 --- a/rtl/wc_pkg.sv
 +++ b/rtl/wc_pkg.sv
-@@ -29,6 +29,14 @@ package wc_pkg;
+@@ -29,6 +29,17 @@ package wc_pkg;
    localparam logic [4:0] DEFAULT_SHIFT = 5'd18;
    localparam logic [3:0] TRAINING_EXPONENT = 4'd4;
  
@@ -95,11 +107,14 @@ index fd8338b..ddbb4d1 100644
 +  // status word bit of the pilot-failure flag
 +  localparam int STATUS_PILOT = 9;
 +
++  // floor of an old estimate's antenna-summed power, as a power of two in units of H
++  localparam int POWER_FLOOR_EXPONENT = 6;
++
    // long training sequence, bit k set where LTS(k) = +1
    localparam logic [51:0] LTS_POSITIVE = 52'b1111_0101_0011_0000_0101_0110_0111_1101_0110_0111_1110_1011_0011;
  
 diff --git a/rtl/wc_scheduler.sv b/rtl/wc_scheduler.sv
-index 319d342..7c9c852 100644
+index 8992f62..dbb4989 100644
 --- a/rtl/wc_scheduler.sv
 +++ b/rtl/wc_scheduler.sv
 @@ -143,10 +143,7 @@ module wc_scheduler
@@ -126,7 +141,7 @@ index 319d342..7c9c852 100644
  
    // input register
 diff --git a/rtl/wc_smooth.sv b/rtl/wc_smooth.sv
-index 3b905d4..08515ee 100644
+index 5954762..d702dc2 100644
 --- a/rtl/wc_smooth.sv
 +++ b/rtl/wc_smooth.sv
 @@ -22,7 +22,8 @@ module wc_smooth
@@ -139,7 +154,7 @@ index 3b905d4..08515ee 100644
  );
  
    // Behind the update stage come the window, sum, scale, mean, exponent and
-@@ -73,6 +74,9 @@ module wc_smooth
+@@ -105,6 +106,9 @@ module wc_smooth
      end
    end
  
@@ -150,7 +165,7 @@ index 3b905d4..08515ee 100644
    // Only data beats of trained channels read. A data symbol that breaks into
    // its own channel's writing symbol is untrained, and its reads could meet a
 diff --git a/rtl/wc_validate.sv b/rtl/wc_validate.sv
-index 6439a7f..29ee825 100644
+index 749e219..d6dc639 100644
 --- a/rtl/wc_validate.sv
 +++ b/rtl/wc_validate.sv
 @@ -1,9 +1,10 @@
@@ -187,7 +202,7 @@ index 6439a7f..29ee825 100644
  
    if (SCALE + 1 != stage_accept(LANES)) begin : gen_stage_check
      $error("validation stages do not meet the accept stage");
-@@ -176,8 +181,18 @@ module wc_validate
+@@ -178,8 +183,18 @@ module wc_validate
    assign levels_equal = index_i == stored.i_index
                          && (stored.modulation == MOD_BPSK || index_q == stored.q_index);
  
@@ -208,10 +223,10 @@ index 6439a7f..29ee825 100644
 +
  endmodule
 diff --git a/rtl/wimble_chest.sv b/rtl/wimble_chest.sv
-index 85baa9c..e9572bd 100644
+index c883239..198dec7 100644
 --- a/rtl/wimble_chest.sv
 +++ b/rtl/wimble_chest.sv
-@@ -78,6 +78,9 @@ module wimble_chest #(
+@@ -84,6 +84,9 @@ module wimble_chest #(
    logic [ANTENNAS-1:0][27:0] raw_estimate_i;
    logic [ANTENNAS-1:0][27:0] raw_estimate_q;
    logic                      accept;
@@ -221,7 +236,7 @@ index 85baa9c..e9572bd 100644
  
    for (genvar a = 0; a < ANTENNAS; a++) begin : gen_antenna
      wc_store_writer u_store (
-@@ -101,7 +104,8 @@ module wimble_chest #(
+@@ -107,7 +110,8 @@ module wimble_chest #(
        .raw_estimate_i (raw_estimate_i[a]),
        .raw_estimate_q (raw_estimate_q[a]),
        .accept         (accept),
@@ -231,7 +246,7 @@ index 85baa9c..e9572bd 100644
      );
    end
  
-@@ -167,6 +171,12 @@ module wimble_chest #(
+@@ -173,6 +177,12 @@ module wimble_chest #(
    end
  
    // centre: combination and validation
@@ -244,7 +259,7 @@ index 85baa9c..e9572bd 100644
    logic        decision_write;
    logic [9:0]  decision_address;
    logic        out_valid;
-@@ -193,7 +203,9 @@ module wimble_chest #(
+@@ -199,7 +209,9 @@ module wimble_chest #(
      .out_soft         (out_soft),
      .out_channel      (out_channel),
      .out_subcarrier   (out_subcarrier),
@@ -255,7 +270,7 @@ index 85baa9c..e9572bd 100644
    );
  
    wc_validate #(.LANES(LANES)) u_validate (
-@@ -207,7 +219,10 @@ module wimble_chest #(
+@@ -213,7 +225,10 @@ module wimble_chest #(
      .check_i          (check_i),
      .check_q          (check_q),
      .check_power      (check_power),
