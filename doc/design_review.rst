@@ -377,22 +377,24 @@ A1's stages and the outline's arithmetic among them).
      - Sign-off's slack check at both periods.
    * - 48
      - A bubble (a training, orphan or malformed beat) accepted behind a
-       stalled beat returns its credit when it reaches the queue, while the
-       stall still holds the beats ahead of it. At full rate a bubble right
-       behind a beat stalled for 2 or 3 cycles ends the low run of
-       ``fft_ready`` after 2 cycles, and a 4-cycle stall splits into two runs
-       of 2. With a malformed beat between the stalled beat and a data
-       symbol, pilot 5 is accepted between those runs, so a clearing
-       configuration beat in place of beat 10 comes 11 edges after it and
-       meets the set after an even stall. The two-lane text said exactly
-       s + 1 at full rate and an odd stall for 11 edges.
+       stalled beat returns its credit one cycle after it reaches the queue,
+       while the stall still holds the beats ahead of it. At two lanes and
+       full rate a bubble right behind a beat stalled for 2 cycles leaves the
+       low run of ``fft_ready`` at 3 cycles, and from a 3-cycle stall on it
+       ends the run after 3 cycles, so the two-lane text's exactly s + 1 at
+       full rate fails. An orphan or malformed beat splits a stall of 5 or 6
+       cycles into a run of 3 and a second run of 2 or 3. Even stalls keep
+       the parity of the later acceptances, so a set and a clear still meet
+       at 11 edges only after an odd stall.
      - moderate
-     - The specification's Ports at two lanes and Respin A1 at two lanes and
-       the interface's meeting rules now give the exception. The bench's
-       exact check in the full-rate stalls run holds only while no bubble
-       follows a stalled beat, which the verification plan should state, and
-       A1's generator must return a bubble's credit at the queue. The
-       four-lane rule of s cycles has the same exception.
+     - The specification's Back-pressure and latency gives the low runs with
+       a bubble behind the stalled beat, and Ports at two lanes, Respin A1 at
+       two lanes and the interface's meeting rules give the exception. The
+       bench's exact check in the full-rate stalls run holds only while no
+       bubble follows a stalled beat, which the verification plan should
+       state, and A1's generator must return a bubble's credit one cycle
+       after the bubble reaches the queue. The four-lane rule of s cycles has
+       the same exception.
      - Open. No run puts a bubble behind a stalled beat under the exact
        check, and random seeds 1 and 2 check only the rule against two high
        edges in a row.

@@ -127,10 +127,10 @@ All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
 
 The functional mode holds ``scan_en`` and ``test_mode`` at 0. A beat is
 transferred on either stream when valid and ready are high at the same rising
-edge. ``dec_soft``, ``dec_channel``, ``dec_subcarrier`` and ``dec_kind`` hold
-while ``dec_valid`` is high and ``dec_ready`` is low, and are 0 while
-``dec_valid`` is low. ``fft_ready`` does not
-depend on ``fft_valid`` in the same cycle.
+edge. The FFT may change or withdraw an offered beat until it is taken.
+``dec_soft``, ``dec_channel``, ``dec_subcarrier`` and ``dec_kind`` hold while
+``dec_valid`` is high and ``dec_ready`` is low, and are 0 while ``dec_valid``
+is low. ``fft_ready`` does not depend on ``fft_valid`` in the same cycle.
 
 Configuration beat
 ------------------
@@ -168,7 +168,8 @@ A configuration beat returns this word in ``dec_soft`` of its status beat.
    * - Bits
      - Field
    * - 6:0
-     - Trained flag of channels 0 to 6, as at the configuration beat's acceptance
+     - Trained flag of channels 0 to 6, as before the configuration beat, so a
+       break that the beat itself causes shows in the next word
    * - 7
      - Order error, sticky: a beat broke an open symbol, or an orphan beat arrived
    * - 8
@@ -254,11 +255,13 @@ Where requests meet
        configuration beat (11 or less with two lanes) is in the next word.
    * - A decoder stall and the credit pool
      - ``fft_ready`` falls once the pool is empty and stays low for as many
-       cycles as the stall; the queue never overflows. With two lanes
-       ``fft_ready`` is never high at two edges in a row, and a stall of ``s``
-       cycles holds it low for at most ``s + 1`` cycles, exactly ``s + 1`` at
-       full rate unless a bubble follows the stalled beat (specification,
-       Two-lane derivative).
+       cycles as the stall, unless a bubble follows the stalled beat. That
+       bubble's credit comes back during the stall and shortens the low run or
+       splits it in two (specification, Back-pressure and latency). The queue
+       never overflows. With two lanes ``fft_ready`` is never high at two
+       edges in a row, and a stall of ``s`` cycles holds it low for at most
+       ``s + 1`` cycles, exactly ``s + 1`` at full rate unless a bubble
+       follows the stalled beat (specification, Two-lane derivative).
    * - A read and a write of one SRAM address in one cycle
      - Never happens; the specification, Memories, shows why.
    * - Symbol store bank of a channel

@@ -74,13 +74,16 @@ order error bit. The breaking beat is then judged on its own:
 * a configuration beat of channels 0 to 6 is applied;
 * a beat with subcarrier other than 0 and no symbol open (an orphan) marks its
   own channel untrained and sets the order error bit;
-* a beat of channel 7 or of the reserved kind sets the malformed bit; a
-  reserved-kind beat of channels 0 to 6 also marks its channel untrained.
+* a beat of channel 7 or of the reserved kind is malformed whatever its
+  subcarrier, and is never an orphan. It sets the malformed bit, and the order
+  error bit only when it breaks an open symbol. A reserved-kind beat of
+  channels 0 to 6 also marks its channel untrained.
 
 Orphans and malformed beats become bubbles. Subcarrier values 52 to 63 are
-never expected, so such a beat is always an orphan or a break. Breaking beats
-that are then applied keep their normal output: a data beat that opens a
-symbol produces soft values and a configuration beat produces its status word.
+never expected, so a data or training beat of channels 0 to 6 that carries one
+is always an orphan or a break. Breaking beats that are then applied keep
+their normal output: a data beat that opens a symbol produces soft values and
+a configuration beat produces its status word.
 
 An untrained channel gives soft values of 0, and its data symbols write no
 estimate, until a training symbol of that channel closes normally. The beats of a data symbol
@@ -354,21 +357,72 @@ Back-pressure and latency
 
 ``fft_ready`` and ``dec_valid`` come from registers. A beat moves on either
 stream when valid and ready are both high at a rising edge. A beat accepted at
-rising edge ``t`` appears at the output register at edge ``t + L``, whenever
-the queue in front of the decoder is empty. L is 9 with four lanes and 10 with
-two.
+rising edge ``t`` appears at the output register at edge ``t + L``, or at the
+edge at which the decoder takes the beat ahead of it, if that is later. L is 9
+with four lanes and 10 with two.
 
 Every accepted beat takes a credit from a pool at the west edge. A soft-value
-or status beat returns its credit when the decoder takes it, and a bubble when
-it reaches the queue. The return travels back to the west edge through
-registers. The pool equals the full-rate round trip, so with ``dec_ready``
-held high the block accepts a beat in every cycle (every other cycle with two
-lanes). It is not larger, because a larger pool lets a decoder stall leave a
-backlog that never drains at full rate: with a pool of exactly the round trip,
-a stall of ``s`` cycles holds ``fft_ready`` low for ``s`` cycles once the
-pool runs dry, and beats accepted after that leave at ``t + L`` again. Beats
-that were already inside during the stall leave up to ``s`` cycles late. The
-queue holds 16 entries, more than the pool, so it never overflows.
+or status beat returns its credit when the decoder takes it, and a bubble one
+cycle after it reaches the queue, at the edge at which a beat taken at once
+returns its own. Returns that meet leave one per cycle, and each travels back
+to the west edge through registers. The pool equals the full-rate round trip,
+13 credits with four lanes (a 13-cycle round trip) and 7 with two (Ports at
+two lanes), so the block accepts a beat in every cycle (every other cycle with
+two lanes), bubbles or not. The rates hold with ``dec_ready`` held high. Under
+decoder stalls only the stall rule below is given.
+
+The pool is not larger, because a larger pool lets a decoder stall leave a
+backlog that never drains at full rate. With a pool of exactly the round trip,
+a stall of ``s`` cycles holds ``fft_ready`` low for ``s`` cycles once the pool
+runs dry, and beats accepted after that leave at ``t + L`` again. The exception
+is a bubble accepted behind the stalled beat. Its credit comes back during the
+stall, so it shortens the low run or splits it in two. Beats that were already
+inside during the stall leave up to ``s`` cycles late. The queue holds 16
+entries, more than the pool, so it never overflows.
+
+The table gives the low runs of ``fft_ready`` at full rate when bubbles follow
+a beat stalled for ``s`` cycles. Either one orphan or malformed beat follows it
+with data behind, or a training symbol, whose 52 beats are all bubbles. At two
+lanes the single low cycles of the alternation are left out.
+
+.. list-table:: Low runs of ``fft_ready`` with a bubble behind the stalled beat
+   :header-rows: 1
+
+   * - ``s``
+     - Two lanes, orphan or malformed beat
+     - Two lanes, training symbol
+     - Four lanes, orphan or malformed beat
+     - Four lanes, training symbol
+   * - 1
+     - 2
+     - 2
+     - 1
+     - 1
+   * - 2
+     - 3
+     - 3
+     - 1
+     - 1
+   * - 3
+     - 3
+     - 3
+     - 1, then 1
+     - 1
+   * - 4
+     - 3
+     - 3
+     - 1, then 2
+     - 1
+   * - 5
+     - 3, then 2
+     - 3
+     - 1, then 3
+     - 1
+   * - 6
+     - 3, then 3
+     - 3
+     - 1, then 4
+     - 1
 
 Reset
 -----
@@ -376,13 +430,13 @@ Reset
 The block has one clock domain, so its reset always acts on the whole block.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. Reset empties the pipeline and the queue, refills the credit
-pool, marks every channel untrained, clears the sticky bits and returns every
-channel to its default settings (BPSK, soft-value shift 18). The memories keep
-their contents, which no trained channel reads before a training symbol has
-rewritten them. ``fft_ready`` and ``dec_valid`` stay low during reset and
-until two cycles after the synchronized release. Beats inside the pipeline when
-reset is asserted are lost. In test mode the synchronizer is bypassed, so scan
-controls reset directly.
+pool, closes the open symbol, marks every channel untrained, clears the sticky
+bits and returns every channel to its default settings (BPSK, soft-value shift
+18). The memories keep their contents, which no trained channel reads before a
+training symbol has rewritten them. ``fft_ready`` and ``dec_valid`` stay low
+during reset and until two cycles after the synchronized release. Beats inside
+the pipeline when reset is asserted are lost. In test mode the synchronizer is
+bypassed, so scan controls reset directly.
 
 Memories
 --------
@@ -748,13 +802,15 @@ cycles of the stall and the low cycle of the alternation that follows every
 high one. At full rate, with a beat offered at every high edge, a stall that
 reaches ``fft_ready`` holds it low for exactly ``s + 1`` cycles, unless a
 bubble was accepted behind the stalled beat. Such a bubble returns its credit
-when it reaches the queue, while the stall still holds the beats ahead of it,
-so it ends the low run early or splits it in two. A 2-cycle stall with a
-bubble right behind the stalled beat holds ``fft_ready`` low for 2 cycles,
-and every later acceptance moves to the other edge parity. A low run of
-one cycle is the alternation and needs no stall. Beats accepted after the run
-leave at ``t + 10`` again, and beats that were inside during the stall leave
-up to ``s`` cycles late. The queue's 16 entries still exceed the pool.
+while the stall still holds the beats ahead of it, so it can end the low run
+early or split it in two. A 2-cycle stall with a bubble right behind the
+stalled beat holds ``fft_ready`` low for 3 cycles, as without the bubble, and
+the later acceptances keep their edge parity. From a 3-cycle stall on, such a
+bubble ends the first low run after 3 cycles (Back-pressure and latency). A
+low run of one cycle is the alternation and needs no stall. Beats accepted
+after the run leave at ``t + 10`` again, and beats that were inside during the
+stall leave up to ``s`` cycles late. The queue's 16 entries still exceed the
+pool.
 
 Pipeline at two lanes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -866,13 +922,17 @@ stage takes its input through a spare MUX2. A1 on l2-r05 uses 71 spares
 the failures of data beats with ``t_s - t_d >= 12``, and a failure found
 later stays for the next word.
 
-Two consequences for the cases follow. Without a stall a beat is accepted
-only at every other edge, so every acceptance falls on one edge parity and
+Two consequences for the cases follow. Without a stall a beat is accepted only
+at every other edge, so every acceptance falls on one edge parity and
 ``t_s - t_d`` is even. The boundary at which a set and a clear meet at one
-edge (``t_s - t_d = 11``) can then be reached only after a decoder stall.
-Without bubbles in flight the stall must be of odd length, but a bubble
-behind the stalled beat can move the acceptances by an odd number of edges
-after an even stall (Ports at two lanes). And with beats back to back, a
-configuration beat that follows pilot 46 after beats 47 to 51 comes 12 edges
-after it, so a failure of pilot 46 is in that configuration beat's own word,
-where with four lanes (6 edges) it is in the next.
+edge (``t_s - t_d = 11``) can then be reached only after a decoder stall of
+odd length. A low run of ``fft_ready`` moves the later acceptances to the
+other parity when it lasts an even number of cycles, and an even stall keeps
+the parity, bubbles or not. At full rate, stalls of 2, 4 and 6 cycles kept it
+with a bubble right behind the stalled beat (Back-pressure and latency) and
+with a malformed beat one to six status beats behind it. A bubble can also
+keep the parity after an odd stall, as one right behind a 3-cycle stall does.
+And with beats back to back, a configuration beat that follows pilot 46 after
+beats 47 to 51 comes 12 edges after it, so a failure of pilot 46 is in that
+configuration beat's own word, where with four lanes (6 edges) it is in the
+next.

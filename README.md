@@ -333,9 +333,11 @@ Besides power, release 1.1 fixes these points of release 1.0:
 - The two-lane derivative is not signed off yet: its whole runs, its runs
   with the release bars, its hand-off views and a CI run with its flow are
   still to be made, and its clock tree misses the aims (see
-  [Clock tree of the derivative](#clock-tree-of-the-derivative)). At two
-  lanes the specification's stall rule has an exception for a bubble behind
-  the stalled beat (design review row 48) that no case covers.
+  [Clock tree of the derivative](#clock-tree-of-the-derivative)).
+- The specification's stall rule has an exception, at both lane counts, for
+  a bubble behind the stalled beat, whose credit comes back during the stall
+  and shortens or splits the low run of `fft_ready` (design review row 48).
+  No bench case checks the low runs with a bubble behind a stalled beat.
 - The clock tree's aims for the 120 MHz grade, a mean latency of 3.5 ns and
   0.20 ns of skew at ss, are not met (4.96 ns and 1.01 ns on r54); see
   [Clock tree](#clock-tree).
@@ -396,7 +398,7 @@ leaves out, on A1's synthesized and routed netlists with the kit's cell models
 before sign-off's run (`make a1-gate-bench`), and checks that both fail on a
 copy of the routed netlist with `dec_valid` inverted (`make a1-gate-bench-bad`).
 
-The test command of this repository is `make ci`. On a clean clone of commit 947f1ce with an empty home folder, `.ci/run` passed all 19 steps with nothing listed as open, in 1,360 s of wall time (beside a whole sign-off run on the same machine), and rebuilt r54's DEF and A1's DEF equal to the byte to those that the sign-off runs read (sha256 9895ecfb and 71c42f4e). The later commits change documents and records only.
+The test command of this repository is `make ci`. On a clean clone of commit 947f1ce with an empty home folder, `.ci/run` passed all 19 steps with nothing listed as open, in 1,360 s of wall time (beside a whole sign-off run on the same machine), and rebuilt r54's DEF and A1's DEF equal to the byte to those that the sign-off runs read (sha256 9895ecfb and 71c42f4e). The RTL top, respin A1's RTL patch, the flow and CI have changed since then, for the two-lane derivative and A1's power term, and no whole run of `make ci` on the present tree is recorded.
 
 ## Contents
 
