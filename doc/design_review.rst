@@ -163,11 +163,15 @@ A1's stages and the outline's arithmetic among them).
        more than a fade, and a subcarrier held under it is judged again on the
        same old estimate until the next training symbol.
      - question
-     - None in A1: the threshold, its units and its release are the
-       specified rule. The behaviour is stated in the specification and in the
-       integration notes for the customer to confirm.
-     - A1 bench run ``power_floor`` shows the hold. A sweep over faded
-       channels at several levels is not run.
+     - The threshold is fixed on the old estimate's antenna-summed power, as
+       the requirements ask, at ``2^6`` in units of ``H``
+       (``Q >= 2^(6 + xmin)``), whatever exponent the estimate is stored
+       with. A subcarrier held under it still keeps its old estimate until
+       the next training symbol, because the term judges the estimate that it
+       leaves unchanged.
+     - A1 bench runs ``power_floor`` (the hold) and ``power_exponent`` (one
+       old estimate read at exponents 4 and 12 gives the same verdict). A
+       sweep over faded channels at several levels is not run.
    * - 17
      - A deep-faded pilot fails the level comparison on noise and sets the
        block-wide pilot bit, although the power term already rejects it.

@@ -415,10 +415,11 @@ Metal-only respin A1
 
 A1 changes the function in two ways (the specification, Metal-only respin A1).
 A data beat is accepted only if the A0 rule accepts it and the antenna-summed
-power of its old estimate reaches 1024 (``Q >= 1024``). Status bit 9 becomes a
-sticky pilot-failure bit, which a configuration beat clears with ``fft_data``
-bit 7. Both changes use spare cells that A0 already places, and A0 registers
-whose inputs move to new nets.
+power of its old estimate is at least ``2^6`` in units of the estimate ``H``,
+whatever exponent the estimate is stored with (``Q >= 2^(6 + xmin)``). Status
+bit 9 becomes a sticky pilot-failure bit, which a configuration beat clears
+with ``fft_data`` bit 7. Both changes use spare cells that A0 already places,
+and A0 registers whose inputs move to new nets.
 
 Only the mcon, met1 to met4 and via1 to via3 masks change. The chip must
 re-order those eight masks (mcon, met1, via1, met2, via2, met3, via3, met4)

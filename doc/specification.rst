@@ -653,18 +653,17 @@ at stage 6 and forms a status beat's word at stage 8, and validation loads the
 accept register at stage 18. With two lanes these are stages 7, 9 and 20.
 
 The first change adds a power term to the accept bit. A data beat is accepted
-only if the A0 rule accepts it and ``Q >= 1024`` (``2^10``), where ``Q`` is the
-antenna-summed power of that beat's old estimate mantissas (Combination and
-soft values). ``Q`` counts power in units of ``2^-xmin``, so the fixed
-threshold is an antenna-summed estimate power of ``2^(10 - xmin)`` in units of
-``H = M * 2^-x`` and moves with the block exponents. With a channel's common
-exponent ``x`` it is about ``2^-(17 - x)`` of the peak subcarrier's power
-(about -51 dB at ``x = 0`` and -21 dB at ``x = 10``). The comparison reads the
-stage-6 register of ``Q`` and is registered at stage 7 as the flag
-``Q < 1024``, which ten more registers carry to the accept register at stage
-18. Training beats stay accepted unconditionally. A data beat rejected by the
-power term behaves exactly as a beat rejected by validation does in A0, so its
-centre keeps the old estimate, rescaled to the new exponent, and its
+only if the A0 rule accepts it and the antenna-summed power of its old
+estimate ``H = M * 2^-x`` is at least ``2^6`` (64) in units of ``H``. ``Q``
+(Combination and soft values) counts that power in units of ``2^-xmin``, so
+the term is ``Q >= 2^(6 + xmin)``, and the threshold stays fixed in units of
+``H`` whatever exponent the estimate is stored with. For a beat that reads a
+training symbol's words (exponent 4) it is ``Q >= 1024``. The comparison reads
+the stage-6 register of ``Q`` and is registered at stage 7 as the flag
+``Q < 2^(6 + xmin)``, which ten more registers carry to the accept register at
+stage 18. Training beats stay accepted unconditionally. A data beat rejected
+by the power term behaves exactly as a beat rejected by validation does in A0,
+so its centre keeps the old estimate, rescaled to the new exponent, and its
 neighbours take its ``Vold``.
 
 The second change turns status bit 9, reserved and 0 in A0, into a sticky
@@ -907,7 +906,7 @@ row lifts are those of the four-lane block.
 Respin A1 at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A1's registers move with the stages. The power flag ``Q < 1024`` is
+A1's registers move with the stages. The power flag ``Q < 2^(6 + xmin)`` is
 registered at stage 8 (``u_combine.power_low``) and carried by eleven
 registers (``u_validate.power_low_pipe[9]`` to ``[19]``) to the accept
 register at stage 20, so the change takes 12 spare scan flops for the power
@@ -916,11 +915,11 @@ antenna 1's smoothing tag at stage 19. On the derivative's layout the clear
 bit's register clocks about 0.3 ns after the port's reference, and two power
 flag stages on different clock leaves missed hold by 0.01 ns, so the clear
 bit's branch starts at a spare MUX2 beside the port buffer and each power flag
-stage takes its input through a spare MUX2. A1 on l2-r05 uses 71 spares
-(13 scan flops, 10 NAND2, 18 NOR2 and 30 MUX2) against 58 on r54. The pilot-failure bit is set at
-``t_d + 20`` and sampled and cleared at ``t_s + 9``, so a status word includes
-the failures of data beats with ``t_s - t_d >= 12``, and a failure found
-later stays for the next word.
+stage takes its input through a spare MUX2. A1 on l2-r05 uses 71 spares (13
+scan flops, 10 NAND2, 18 NOR2 and 30 MUX2) against 58 on r54. The
+pilot-failure bit is set at ``t_d + 20`` and sampled and cleared at
+``t_s + 9``, so a status word includes the failures of data beats with
+``t_s - t_d >= 12``, and a failure found later stays for the next word.
 
 Two consequences for the cases follow. Without a stall a beat is accepted only
 at every other edge, so every acceptance falls on one edge parity and

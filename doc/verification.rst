@@ -273,14 +273,16 @@ model, cases and bench stay as they are. ``scripts/a1_tree.sh DIR`` copies the
 tracked files to ``DIR`` and applies every ``eco/*.patch`` in name order. It
 stops if a patch does not apply exactly. ``scripts/a1_bench.sh`` builds that
 tree in ``build/a1_bench``, runs the model's unit tests, and compares fresh A1
-cases with ``tests/cases/a1``. It then runs the bench on the four A1 runs and
-on every A0 stimulus against its A1 expectations.
+cases with ``tests/cases/a1``. It then runs the bench on the A1 runs and on
+every A0 stimulus against its A1 expectations.
 
 The A1 model accepts a data beat only when validation accepts it and
-``Q >= 1024``. A pilot of a trained channel that fails validation sets status
-bit 9 18 edges after its acceptance, and a status word samples the bit 8 edges
-after its configuration beat. We count trained channels only, because an
-untrained beat reads no old estimate, so its validation is not defined.
+``Q >= 2^(6 + xmin)``, an antenna-summed old estimate power of at least
+``2^6`` in units of ``H``. A pilot of a trained channel that fails validation
+sets status bit 9 18 edges after its acceptance, and a status word samples the
+bit 8 edges after its configuration beat. We count trained channels only,
+because an untrained beat reads no old estimate, so its validation is not
+defined.
 
 Bit 9 depends on when beats are accepted. When a run has no decoder stalls and
 no seed, the bench holds ``dec_ready`` high and fails if ``fft_ready`` falls.
@@ -295,11 +297,18 @@ move a pilot failure into or out of any status word. No present stimulus does.
    * - Run
      - Covers
    * - power_floor
-     - Four notches on a BPSK channel leave old estimate powers of 64, 1023,
-       1008 (pilot 32) and 1024. The centres under the floor keep their
-       estimates while their neighbours update, and the centre at 1024 is
-       accepted. Bit 9 stays 0. The centres stay frozen after the notch lifts,
-       until the next training symbol.
+     - Four notches on a BPSK channel leave old estimate powers ``Q`` of 64,
+       1023, 1008 (pilot 32) and 1024. The data symbols read the training
+       symbol's words at exponent 4, where the threshold is ``Q >= 1024``. The
+       centres under it keep their estimates while their neighbours update,
+       and the centre at 1024 is accepted. Bit 9 stays 0. The centres stay
+       frozen after the notch lifts, until the next training symbol.
+   * - power_exponent
+     - A training symbol at exponent 4, then three BPSK data symbols D1 to D3.
+       D1 reads the training symbol's words at exponent 4 and D2 reads the
+       same estimate at exponent 12. D1 and D2 judge the same old estimate,
+       whose antenna-summed power is 16 in units of ``H``, so both reject, and
+       D2 and D3 both give soft values of +-3 on every subcarrier.
    * - pilot_flag
      - Bit 9 stays 0 over clean QPSK, 16-QAM and 64-QAM traffic. One failure,
        and two in one symbol, show in every word up to a clearing one. Reset
@@ -314,21 +323,22 @@ move a pilot failure into or out of any status word. No present stimulus does.
        failure is in the word and is cleared with it.
    * - A0 stimuli
      - Every A0 stimulus against the A1 model (``tests/cases/a1`` links the A0
-       stimulus beside each A1 expectation). The floor changes 21 soft values
-       of config and 54 soft values and one status word of back_to_back. All
-       other expectations equal A0's.
+       stimulus beside each A1 expectation). The power term changes soft
+       values of config and back_to_back, and one status word of
+       back_to_back. All other expectations equal A0's.
 
 The generator checks that each A1 run differs from the A0 model on its own
-stimulus, and power_floor also from floors of 1023 and 1025. It derives bit 9 a
-second way from the recorded edges and compares the two. Replaying each A0
-stimulus through the A0 model must give its committed expectations. With
-``eco/a1_rtl.patch``, ``scripts/a1_bench.sh`` passed the unit tests, the case
-check and all 16 bench runs. Without it, the A0 RTL failed power_floor, the
-three pilot runs, config and back_to_back, at the outputs where the A1 model
-differs from A0. Each new check of the model was seen to fail on a model with
-one rule changed (a clear that beats a set, ``Q > 1024``, no floor, pilots of
-untrained channels counted, sets kept through reset, the floor setting bit 9,
-bit 9 sampled an edge late).
+stimulus, and power_floor also from thresholds of 1023 and 1025 at its
+exponent 4. It derives bit 9 a second way from the recorded edges and compares
+the two. Replaying each A0 stimulus through the A0 model must give its
+committed expectations. With ``eco/a1_rtl.patch``, ``scripts/a1_bench.sh``
+passed the unit tests, the case check and all 16 bench runs. Without it, the
+A0 RTL failed power_floor, the three pilot runs, config and back_to_back, at
+the outputs where the A1 model differs from A0. Each new check of the model
+was seen to fail on a model with one rule changed (a clear that beats a set, a
+strict comparison in the power term, no floor, pilots of untrained channels
+counted, sets kept through reset, the floor setting bit 9, bit 9 sampled an
+edge late).
 
 Not covered
 -----------
@@ -351,13 +361,12 @@ Not covered
   stalls and back_to_back's changed soft values are therefore not run on A1's
   netlists at gate level.
 * The A1 power term judges the old estimate, so a subcarrier that falls below
-  the floor stays frozen until the next training symbol (run power_floor shows
-  it). Its threshold is fixed on ``Q``, so at read exponents of 13 to 15 it
-  lies only 12 to 6 dB below a channel's peak. Both are properties of the
-  specified rule and are listed in the design review.
+  the threshold stays frozen until the next training symbol (run power_floor
+  shows it). This is a property of the specified rule and is listed in the
+  design review.
 * The A1 runs do not fail pilots 5 and 32 apart, fail no subcarrier whose
-  index differs from a pilot's in one bit near a status word, test the floor
-  only at exponent 4 on BPSK, and never run at two lanes, under decoder stalls
+  index differs from a pilot's in one bit near a status word, test the
+  threshold only at read exponents 4 and 12 on BPSK, and never run at two lanes, under decoder stalls
   near a status word or through the scan chains. At gate level they run only
   in sign-off's gatesim check, which runs the twelve runs of sign-off's A1
   bench on A1's synthesized and routed netlists.
