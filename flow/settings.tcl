@@ -49,8 +49,9 @@ set ground_net vssd1
 # layout flow's notes (Sizing the bands).
 set target_utilization 0.55
 set utilization_tolerance 0.03
-# whether the floorplan check counts the spare cells into the starting utilization
-set utilization_spares 0
+# whether the floorplan check counts the spare cells into the starting utilization, as the
+# specification does (55% including spares)
+set utilization_spares 1
 set edge_margin 15.0
 set core_margin 5.0
 set macro_halo 10.0

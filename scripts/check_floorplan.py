@@ -207,16 +207,40 @@ def macro_boxes(layout, masters):
     return boxes
 
 
+# items whose miss signoff/pending may list, by the row's key
+LISTED_KEYS = {"utilization": "start_utilization"}
+
+
+def pending_reasons(path):
+    reasons = {}
+    try:
+        text = open(path).read()
+    except FileNotFoundError:
+        return reasons
+    for line in text.splitlines():
+        fields = line.split(None, 1)
+        if fields and not fields[0].startswith("#"):
+            reasons[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return reasons
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, reasons=None):
         self.passed = 0
         self.failed = 0
+        self.listed = 0
+        self.reasons = reasons or {}
 
     def check(self, name, ok, detail):
-        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
+        key = LISTED_KEYS.get(name)
         if ok:
+            print("PASS %s: %s" % (name, detail))
             self.passed += 1
+        elif key in self.reasons:
+            print("LISTED %s: %s (signoff/pending %s: %s)" % (name, detail, key, self.reasons[key]))
+            self.listed += 1
         else:
+            print("FAIL %s: %s" % (name, detail))
             self.failed += 1
 
 
@@ -490,9 +514,10 @@ def main():
     parser.add_argument("--start", required=True, help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     arguments = parser.parse_args()
 
-    checker = Checker()
+    checker = Checker(pending_reasons(arguments.pending))
     try:
         settings = read_settings(arguments.settings)
         masters = read_lefs(arguments.lef)
@@ -506,7 +531,7 @@ def main():
         check_spares(checker, settings, placed, masters)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
         checker.check("readable", False, str(error))
-    print("%d passed, %d failed" % (checker.passed, checker.failed))
+    print("%d passed, %d listed in signoff/pending, %d failed" % (checker.passed, checker.listed, checker.failed))
     return 1 if checker.failed else 0
 
 

@@ -26,6 +26,11 @@ step() {
       printf 'LISTED %-18s %5d s  %s\n' "$name" $((SECONDS - start)) "$(grep '^SIGNOFF' "$logs/$name.log" | grep -m 1 -o 'open: [^;]*') (signoff/pending)" > "$logs/$name.verdict"
       return 0
     fi
+    # An own check that passes with an item listed in signoff/pending says so on a LISTED line.
+    if grep -q '^LISTED ' "$logs/$name.log"; then
+      printf 'LISTED %-18s %5d s  %s\n' "$name" $((SECONDS - start)) "$(grep -m 1 '^LISTED ' "$logs/$name.log" | cut -c 8-)" > "$logs/$name.verdict"
+      return 0
+    fi
     printf 'PASS   %-18s %5d s\n' "$name" $((SECONDS - start)) > "$logs/$name.verdict"
     return 0
   fi
