@@ -44,6 +44,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=../../build/a1/cases/power_floor",
+      "+test=../../build/a1/cases/power_exponent",
       "+test=../../build/a1/cases/pilot_flag",
       "+test=../../build/a1/cases/pilot_late",
       "+test=../../build/a1/cases/pilot_set_wins",
