@@ -3,10 +3,11 @@
 source constraints/wimble_chest_flow.sdc
 
 # test ports
-# scan_en and test_mode are held low in the functional mode and change only in scan shift and
-# test, where the clock is scan_clk at 40 ns. Setup from them gets three core_clk periods,
-# 27.8 ns less the 4.6 ns input delay, which is still tighter than the 24 ns that shift mode
-# leaves. Hold stays on the launching edge, so shift paths keep their hold repair.
+# scan_en and test_mode are held low in the functional mode and change only in scan test,
+# where the clock is scan_clk at 40 ns. Setup from them gets three core_clk periods: 25.0 ns
+# at the layout's 8.333 ns (27.8 ns at 9.259 ns) less the 4.6 ns input delay, 20.4 ns, which is
+# still tighter than the 24 ns that the shift mode leaves after its 16 ns input delay. Hold
+# stays on the launching edge, so the paths keep their hold repair.
 set test_ports [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 3 -from $test_ports
 set_multicycle_path -hold 2 -from $test_ports

@@ -1,14 +1,15 @@
-# Scan shift mode: scan_clk on clk
+# Scan test mode: scan_clk on clk, shift and capture
 
 # scan_clk
 create_clock -name scan_clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
-# Shift holds scan_en high, so every flop loads from its scan input.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode high forces the clock gates on and passes rst_n straight to the registers.
-set_case_analysis 1 [get_ports test_mode]
+# scan_en and test_mode are left free and timed from their ports at the shift budget. The tester
+# switches scan_en between shift (each flop loads from its scan input) and capture, so its tree
+# to every scan flop's SE pin is timed at both corners, as are the shift paths and the capture
+# paths behind it. test_mode high forces the clock gates on and passes rst_n straight to the
+# registers; free, its paths to the clock gates' test enables and to the reset bypass are timed.
 
 source constraints/wimble_chest_common.sdc
 

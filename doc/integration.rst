@@ -39,7 +39,8 @@ report come once for each grade, named by it.
    * - timing model, functional mode of the 120 MHz grade, one for each
        corner (library ``wimble_chest_120_CORNER``)
      - ``wimble_chest_120_CORNER.lib``
-   * - timing model, scan shift mode, one for each corner
+   * - timing model, scan test mode (shift and capture), one for each
+       corner
      - ``wimble_chest_shift_CORNER.lib``
    * - parasitics of all nets, one for each corner
      - ``wimble_chest_CORNER.spef``
@@ -362,7 +363,7 @@ Ports       Mode        Input delay (ns)  Output delay (ns)  Load (fF)
 ``fft_*``   functional  3.7               3.7                10
 ``dec_*``   functional  4.6               4.6                30
 others      functional  4.6               4.6                20
-all         scan shift  16.0              16.0               20
+all         scan test   16.0              16.0               20
 ==========  ==========  ================  =================  =========
 
 The clock has 0.3 ns of setup and 0.05 ns of hold uncertainty in both modes.
@@ -393,8 +394,15 @@ Mode        ``scan_en``  ``test_mode``  Clock
 ==========  ===========  =============  ========================
 functional  0            0              ``core_clk``, 9.259 ns
 functional  0            0              ``core_clk``, 8.333 ns (120 MHz grade)
-scan shift  1            1              ``scan_clk``, 40 ns
+scan test   timed        timed          ``scan_clk``, 40 ns
 ==========  ===========  =============  ========================
+
+In the scan test mode ``scan_en`` and ``test_mode`` are timed from their ports
+with the 16 ns input budget, at both corners, so the mode covers shift,
+capture and the switch between them, as well as ``test_mode`` into the clock
+gates' test enables and the reset bypass. The scan test timing model
+(``wimble_chest_shift_CORNER.lib``) therefore carries setup and hold arcs for
+both ports, and it serves both grades.
 
 What the chip provides
 ----------------------

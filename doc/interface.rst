@@ -37,7 +37,7 @@ All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
      - in
      - 1
      - south
-     - Clock, 108 MHz in the functional mode, 25 MHz in scan shift
+     - Clock, 108 MHz in the functional mode, 25 MHz in scan test
    * - ``rst_n``
      - in
      - 1

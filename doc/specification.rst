@@ -559,7 +559,8 @@ Clocks and test
 ---------------
 
 One clock, ``clk``, runs the whole block: ``core_clk`` at 9.259 ns in the
-functional mode and ``scan_clk`` at 40 ns in the scan shift mode. The tree is
+functional mode and ``scan_clk`` at 40 ns in the scan test mode, which times
+``scan_en`` and ``test_mode`` from their ports for shift and capture. The tree is
 rooted at the south edge below the centre column and reaches every register,
 clock gate and the 18 SRAM clock pins in use. Clock gates (the kit's
 ``sdlclkp``, behind ``wc_clock_gate``) sit on the validation, update and

@@ -45,3 +45,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the two-flop synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan test: test_mode, which this mode leaves free, passes rst_n past the synchronizer to every reset pin; the tester changes rst_n only while the clock is stopped, and the SDC bounds the path with set_max_delay"
