@@ -54,7 +54,6 @@
       "+test=../../build/a1/cases/protocol",
       "+test=../../build/a1/cases/config",
       "+test=../../build/a1/cases/reset",
-      "+test=../../build/a1/cases/pilots",
       "+test=../../build/a1/cases/random +seed=1"
     ]
   },

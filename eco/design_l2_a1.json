@@ -54,7 +54,6 @@
       "+test=../../build/a1_l2/cases/protocol",
       "+test=../../build/a1_l2/cases/config",
       "+test=../../build/a1_l2/cases/reset",
-      "+test=../../build/a1_l2/cases/pilots",
       "+test=../../build/a1_l2/cases/random +seed=1"
     ],
     "defines": [

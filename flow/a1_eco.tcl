@@ -283,38 +283,6 @@ if {$hold_delays} {
   set clear_input [output_net $clear_delay]
 }
 
-# power comparator
-# Q is below 2^10 when bits 10 to 32 are all low. A tree of NOR2 and NAND2 takes the OR of bits
-# 10 to 25 and of bits 26 to 32, and a last NOR2 of the two feeds the stage-7 flop.
-array set bit {}
-for {set index 10} {$index <= 32} {incr index} {
-  set bit($index) [register u_combine.sum_power\[$index\]]
-}
-set level {}
-for {set index 10} {$index < 26} {incr index 2} {
-  set high [expr {$index + 1}]
-  lappend level [gate nor2 comparator_nor_${index}_$high [near $bit($index) $bit($high)] \
-    A [output_net $bit($index)] B [output_net $bit($high)]]
-}
-foreach {kind name} {nand2 or4 nor2 nor8 nand2 or16} {
-  set next {}
-  foreach {first second} $level {
-    lappend next [gate $kind comparator_${name}_[llength $next] [near $first $second] \
-      A [output_net $first] B [output_net $second]]
-  }
-  set level $next
-}
-set low_bits $level
-set nor_26 [gate nor2 comparator_nor_26_27 [near $bit(26) $bit(27)] A [output_net $bit(26)] B [output_net $bit(27)]]
-set nor_29 [gate nor2 comparator_nor_29_30 [near $bit(29) $bit(30)] A [output_net $bit(29)] B [output_net $bit(30)]]
-set nor_31 [gate nor2 comparator_nor_31_32 [near $bit(31) $bit(32)] A [output_net $bit(31)] B [output_net $bit(32)]]
-set or_29 [gate nand2 comparator_or_29_32 [near $nor_29 $nor_31] A [output_net $nor_29] B [output_net $nor_31]]
-set nor_28 [gate nor2 comparator_nor_28_32 [near $or_29 $bit(28)] A [output_net $or_29] B [output_net $bit(28)]]
-set or_26 [gate nand2 comparator_or_26_32 [near $nor_28 $nor_26] A [output_net $nor_28] B [output_net $nor_26]]
-set power_below [gate nor2 comparator_below [near $low_bits $or_26] A [output_net $low_bits] B [output_net $or_26]]
-set power_low [flop power_low [near $power_below]]
-drive $power_low D [output_net $power_below]
-
 # ways between far cells
 # A way runs straight unless it crosses macros; then it goes round them on the shorter side,
 # through the channel beside them. Points are taken at even steps along it.
@@ -364,6 +332,181 @@ proc along {way count} {
   }
   return $points
 }
+
+# block exponent at the sum stage
+# Q is registered at stage 6 (7 with two lanes). The beat's xmin comes from the last exponent
+# register of the lane nearest to Q, and spare flops carry it on a stage at a time, spread
+# along the way to Q.
+array set bit {}
+for {set index 6} {$index <= 32} {incr index} {
+  set bit($index) [register u_combine.sum_power\[$index\]]
+}
+set sum_centre [near {*}[lmap index [lsort -integer [array names bit]] { set bit($index) }]]
+set sum_stage [expr {6 + $lane_delay}]
+set exponent_stage 0
+foreach name [array names registers] {
+  if {[regexp {^gen_lane\[\d+\]\.u_lane\.min_exponent_pipe\[(\d+)\]\[0\]$} $name -> stage] && $stage > $exponent_stage} {
+    set exponent_stage $stage
+  }
+}
+set exponent_source ""
+set distance inf
+foreach name [array names registers] {
+  if {![regexp {^(gen_lane\[\d+\]\.u_lane)\.min_exponent_pipe\[(\d+)\]\[0\]$} $name -> lane stage]} continue
+  if {$stage != $exponent_stage} continue
+  lassign [centre $registers($name)] x y
+  set d [expr {abs($x - [lindex $sum_centre 0]) + abs($y - [lindex $sum_centre 1])}]
+  if {$d < $distance} {
+    set exponent_source $lane
+    set distance $d
+  }
+}
+if {$exponent_source eq ""} { error "a1_eco: no lane exponent register" }
+set exponent [lmap index {0 1 2 3} { register $exponent_source.min_exponent_pipe\[$exponent_stage\]\[$index\] }]
+puts "a1_eco: xmin from $exponent_source at stage $exponent_stage"
+# A spare flop drives too weakly for a long branch, so each stage takes its input through a
+# spare MUX2 beside the register before it, which also delays it for hold. The first stage
+# stands beside the lane's register and the last beside Q, and four more MUX2 there drive xmin
+# into the comparator.
+set points [concat [list [near {*}$exponent]] \
+  [along [way [near {*}$exponent] $sum_centre] [expr {$sum_stage - $exponent_stage - 2}]] [list $sum_centre]]
+set stage [expr {$exponent_stage + 1}]
+foreach point $points {
+  set next {}
+  foreach index {0 1 2 3} previous $exponent {
+    set drive [gate mux2 min_exponent_drive_${stage}_$index [centre $previous] A0 [output_net $previous]]
+    set pipe [flop min_exponent_${stage}_$index $point]
+    drive $pipe D [output_net $drive]
+    lappend next $pipe
+  }
+  set exponent $next
+  incr stage
+}
+set exponent [lmap index {0 1 2 3} pipe $exponent {
+  gate mux2 min_exponent_buffer_$index [centre $pipe] A0 [output_net $pipe]
+}]
+lassign $exponent x0 x1 x2 x3
+
+# power comparator
+# Q >= 2^(6 + xmin) when a bit of Q at 6 + xmin or above is set. Bits 21 to 32 count whatever
+# xmin is. Each bit of xmin, from the top, either shifts the bits below 21 down by its weight
+# (a level of MUX2) or, when low, also admits the bits that the shift would pass over, so
+# Q >= 2^(6 + xmin) is A | T3 | T2 | T1 | T0:
+#   A  = |Q[32:21]
+#   T3 = !x3 & |Q[20:13]              W[i] = x3 ? Q[i+8] : Q[i], i = 6 to 12
+#   T2 = !x2 & |W[12:9]               V[i] = x2 ? W[i+4] : W[i], i = 6 to 8
+#   T1 = !x1 & (V[7] | V[8])
+#   T0 = !x0 & (x1 ? V[8] : V[6])
+# Q's registers are weak flops that already drive the scale stage, and a second branch or one
+# from a cell further off broke the slew limit on some of them. So each bit first meets an
+# inverter on a free INV or NOR2 close to it (its B on the tie), and the logic works on !Q.
+# The inverters are matched to the bits shortest pair first, so no bit is left with a far one.
+set pairs {}
+foreach index [lsort -integer [array names bit]] {
+  lassign [centre $bit($index)] x y
+  foreach kind {inv nor2} {
+    foreach inst [dict get $free $kind] {
+      lassign [centre $inst] cx cy
+      set d [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$d < 200 * $dbu} {
+        lappend pairs [list $d $index $kind [$inst getName] [centre $inst]]
+      }
+    }
+  }
+}
+array set q {}
+set claimed {}
+foreach pair [lsort -integer -index 0 [lsort -index 3 [lsort -integer -index 1 $pairs]]] {
+  lassign $pair d index kind name place
+  if {[info exists q($index)] || $name in $claimed} continue
+  lappend claimed $name
+  set q($index) [gate $kind comparator_not_q_$index $place A [output_net $bit($index)]]
+}
+foreach index [array names bit] {
+  if {![info exists q($index)]} { error "a1_eco: no INV or NOR2 spare within 200 um of Q bit $index" }
+}
+
+# !W and !V by MUX2, so T0 = NOR(x0, !U) with U = x1 ? V[8] : V[6]
+set shifted_3 {}
+foreach index {6 7 8 9 10 11 12} {
+  set high [expr {$index + 8}]
+  dict set shifted_3 $index [gate mux2 comparator_w_$index [near $q($index) $q($high)] \
+    A0 [output_net $q($index)] A1 [output_net $q($high)] S [output_net $x3]]
+}
+set shifted_2 {}
+foreach index {6 7 8} {
+  set low [dict get $shifted_3 $index]
+  set high [dict get $shifted_3 [expr {$index + 4}]]
+  dict set shifted_2 $index [gate mux2 comparator_v_$index [near $low $high] \
+    A0 [output_net $low] A1 [output_net $high] S [output_net $x2]]
+}
+set v6 [dict get $shifted_2 6]
+set v7 [dict get $shifted_2 7]
+set v8 [dict get $shifted_2 8]
+set shifted_1 [gate mux2 comparator_u_6 [near $v6 $v8] A0 [output_net $v6] A1 [output_net $v8] S [output_net $x1]]
+set term_0 [gate nor2 comparator_t0 [centre $shifted_1] A [output_net $x0] B [output_net $shifted_1]]
+
+# T1 = x1 ? 0 : NAND(!V[7], !V[8])
+set any_78 [gate nand2 comparator_or_v7_v8 [near $v7 $v8] A [output_net $v7] B [output_net $v8]]
+set term_1 [gate mux2 comparator_t1 [centre $any_78] A0 [output_net $any_78] S [output_net $x1]]
+
+# T2 = NOR(x2, !C), !C = NOR(NAND(!W[9], !W[10]), NAND(!W[11], !W[12]))
+set w9 [dict get $shifted_3 9]
+set w10 [dict get $shifted_3 10]
+set w11 [dict get $shifted_3 11]
+set w12 [dict get $shifted_3 12]
+set any_9 [gate nand2 comparator_or_w9_w10 [near $w9 $w10] A [output_net $w9] B [output_net $w10]]
+set any_11 [gate nand2 comparator_or_w11_w12 [near $w11 $w12] A [output_net $w11] B [output_net $w12]]
+set none_9 [gate nor2 comparator_nor_w9_w12 [near $any_9 $any_11] A [output_net $any_9] B [output_net $any_11]]
+set term_2 [gate nor2 comparator_t2 [centre $none_9] A [output_net $x2] B [output_net $none_9]]
+
+# NAND2 of pairs of !Q gives their OR, NOR2 of two ORs the complement of four bits
+proc none_of_four {first} {
+  set any {}
+  foreach index [list $first [expr {$first + 2}]] {
+    set high [expr {$index + 1}]
+    lappend any [gate nand2 comparator_or_${index}_$high [near $::q($index) $::q($high)] \
+      A [output_net $::q($index)] B [output_net $::q($high)]]
+  }
+  lassign $any low high
+  return [gate nor2 comparator_none_$first [near $low $high] A [output_net $low] B [output_net $high]]
+}
+
+# T3 = x3 ? 0 : |Q[20:13]
+set none_13 [none_of_four 13]
+set none_17 [none_of_four 17]
+set any_13 [gate nand2 comparator_or_13_20 [near $none_13 $none_17] A [output_net $none_13] B [output_net $none_17]]
+set term_3 [gate mux2 comparator_t3 [centre $any_13] A0 [output_net $any_13] S [output_net $x3]]
+
+# x3 selects in eight cells across the comparator, more than one MUX2 drives within the slew
+# limit (0.81 ns on A1 of r54), so two more beside each half share them.
+set x3_low [gate mux2 min_exponent_split_low [near {*}[lmap index {6 7 8 9} { dict get $shifted_3 $index }]] \
+  A0 [output_net $x3]]
+set x3_high [gate mux2 min_exponent_split_high [near {*}[lmap index {10 11 12} { dict get $shifted_3 $index }] $term_3] \
+  A0 [output_net $x3]]
+foreach index {6 7 8 9} {
+  drive [dict get $shifted_3 $index] S [output_net $x3_low]
+}
+foreach index {10 11 12} {
+  drive [dict get $shifted_3 $index] S [output_net $x3_high]
+}
+drive $term_3 S [output_net $x3_high]
+
+# !A as three complements of four bits
+set none_21 [none_of_four 21]
+set none_25 [none_of_four 25]
+set none_29 [none_of_four 29]
+
+# power_low = !A & !T3 & !T2 & !T1 & !T0
+set clear_32 [gate nor2 comparator_nor_t3_t2 [near $term_3 $term_2] A [output_net $term_3] B [output_net $term_2]]
+set clear_10 [gate nor2 comparator_nor_t1_t0 [near $term_1 $term_0] A [output_net $term_1] B [output_net $term_0]]
+set some_21 [gate nand2 comparator_nand_21_28 [near $none_21 $none_25] A [output_net $none_21] B [output_net $none_25]]
+set some_29 [gate nand2 comparator_nand_29_t2 [near $none_29 $clear_32] A [output_net $none_29] B [output_net $clear_32]]
+set high_low [gate nor2 comparator_nor_high [near $some_21 $some_29] A [output_net $some_21] B [output_net $some_29]]
+set power_above [gate nand2 comparator_above [near $high_low $clear_10] A [output_net $high_low] B [output_net $clear_10]]
+set power_below [gate inv comparator_below [centre $power_above] A [output_net $power_above]]
+set power_low [flop power_low [near $power_below]]
+drive $power_low D [output_net $power_below]
 
 # power flag stages
 # Stages 8 to 17 (9 to 19 with two lanes) stand at even steps along the way from the flag's
