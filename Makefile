@@ -339,12 +339,14 @@ $(HANDOFF)/ir_120.txt: $(SUMS)/views.sum
 	$(call ir_report,$(SIGNOFF_120),$(HANDOFF),ir_120)
 
 # The check must fail on a broken hand-off. This copy cuts the typical SPEF and the slow
-# Liberty model short, leaves out the shift constraints, and gives the 120 MHz grade's fast
-# report a hold miss.
+# Liberty model short, leaves out the shift constraints, gives the 120 MHz grade's fast
+# report a hold miss, and takes scan_en's setup and hold arcs out of the typical scan test
+# model, as a model written with scan_en under case analysis has none.
 views-check-bad: views-a0
 	rm -rf $(HANDOFF)_bad && mkdir -p $(HANDOFF)_bad
 	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF)_bad/
-	rm $(HANDOFF)_bad/wimble_chest_tt_025C_1v80.spef $(HANDOFF)_bad/wimble_chest_ss_100C_1v60.lib $(HANDOFF)_bad/constraints/wimble_chest_shift.sdc $(HANDOFF)_bad/timing_func_120_ff_n40C_1v95.rpt
+	rm $(HANDOFF)_bad/wimble_chest_tt_025C_1v80.spef $(HANDOFF)_bad/wimble_chest_ss_100C_1v60.lib $(HANDOFF)_bad/constraints/wimble_chest_shift.sdc $(HANDOFF)_bad/timing_func_120_ff_n40C_1v95.rpt $(HANDOFF)_bad/wimble_chest_shift_tt_025C_1v80.lib
+	sed '/pin("scan_en")/,/^    }/s/timing_type : \(setup\|hold\)_rising/timing_type : combinational/' $(HANDOFF)/wimble_chest_shift_tt_025C_1v80.lib > $(HANDOFF)_bad/wimble_chest_shift_tt_025C_1v80.lib
 	head -c 90000000 $(HANDOFF)/wimble_chest_tt_025C_1v80.spef > $(HANDOFF)_bad/wimble_chest_tt_025C_1v80.spef
 	head -c 200000 $(HANDOFF)/wimble_chest_ss_100C_1v60.lib > $(HANDOFF)_bad/wimble_chest_ss_100C_1v60.lib
 	sed 's/^worst slack min .*/worst slack min -0.010/' $(HANDOFF)/timing_func_120_ff_n40C_1v95.rpt > $(HANDOFF)_bad/timing_func_120_ff_n40C_1v95.rpt
@@ -354,7 +356,8 @@ views-check-bad: views-a0
 	grep -q '^VIEWS FAIL wimble_chest_ss_100C_1v60.lib' $(HANDOFF)_bad.txt
 	grep -q '^VIEWS FAIL constraints/wimble_chest_shift.sdc: missing' $(HANDOFF)_bad.txt
 	grep -q '^VIEWS FAIL timing_func_120_ff_n40C_1v95.rpt: worst slack min -0.010' $(HANDOFF)_bad.txt
-	grep -q '^VIEWS FAIL: 4 of the views' $(HANDOFF)_bad.txt
+	grep -q '^VIEWS FAIL wimble_chest_shift_tt_025C_1v80.lib: scan_en has no setup_rising arc' $(HANDOFF)_bad.txt
+	grep -q '^VIEWS FAIL: 5 of the views' $(HANDOFF)_bad.txt
 
 # equivalence of the routed netlist with the RTL
 # The checker refuses paths through symbolic links, and build/ is one, so it runs in the real

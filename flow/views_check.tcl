@@ -113,6 +113,28 @@ foreach corner $corners {
   }
 }
 
+# The scan test model must let the chip time scan_en and test_mode into the block, so each
+# carries a setup and a hold arc.
+foreach corner $corners {
+  check wimble_chest_shift_$corner.lib {
+    set channel [open $view_path]
+    set text [read $channel]
+    close $channel
+    foreach port {scan_en test_mode} {
+      set first [string first "pin(\"$port\")" $text]
+      if {$first < 0} {
+        error "no pin $port"
+      }
+      set body [string range $text $first [string first "\n    \}" $text $first]]
+      foreach arc {setup_rising hold_rising} {
+        if {![regexp "timing_type *: *\"?$arc" $body]} {
+          error "$port has no $arc arc"
+        }
+      }
+    }
+  }
+}
+
 # IR drop, at the power of each grade
 foreach report {ir.txt ir_120.txt} {
   check $report {

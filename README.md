@@ -383,7 +383,7 @@ that a clean clone starts with it empty.
 | `make flow` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, three ECO rounds and GDS under `build/flow` (`LANES=2`: the derivative under `build/flow_lanes2`, and A1's targets under `build/a1_l2`) |
 | `make a1-finish` | respin A1: the patched tree, its synthesis, the metal-only ECO on A0's routed database, and its GDS under `build/a1` |
 | `make xor` | the layout XOR of A1 against A0 on every layer but mcon, met1 to met4 and via1 to via3 |
-| `make views` | the hand-off views of A0 and A1 for both grades: GDS, LEF, netlist, SDC, SPEF per corner, Liberty and timing reports per corner and grade (and for scan shift), the IR report of each grade, and A1's XOR; each view read back (integration notes, Views) |
+| `make views` | the hand-off views of A0 and A1 for both grades: GDS, LEF, netlist, SDC, SPEF per corner, Liberty and timing reports per corner and grade (and for the scan test mode), the IR report of each grade, and A1's XOR; each view read back (integration notes, Views) |
 | `make signoff` | the own checks and the whole sign-off runs of A0 and A1 at 108 MHz, then those of the 120 MHz grade, each run recorded in `runs/signoff.csv` |
 | `make release` | the four levels' sign-off runs with the release bars, after `make signoff` |
 | `make signoff-l2`, `make release-l2` | the derivative's own checks and whole runs of A0 and A1, recorded; its two runs with the release bars |
