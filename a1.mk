@@ -118,12 +118,12 @@ a1-equiv-bad: $(A1_EQUIV_DIR)/in/stages/hints.lec $(A1_EQUIV_DIR)/in/ref.v $(A1_
 	test $$status -eq $(equivalence_differs)
 
 # gate-level bench of A1
-# Sign-off's A1 bench holds twelve runs and leaves out stalls, back_to_back and pilots, so those
+# Sign-off's A1 bench holds twelve runs and leaves out stalls, back_to_back and training, so those
 # run here on A1's synthesized and routed netlists. The script runs the simulator through the tools'
 # macro, with its own shell variables as the arguments.
 include tools/sim.mk
 A1_GATE_DIR := $(A1_DIR)/gate_bench
-A1_GATE_RUNS := stalls back_to_back pilots
+A1_GATE_RUNS := stalls back_to_back training
 A1_GATE_BENCH = SIMULATE_NETLIST='$(call simulate_netlist,"$$files",$$top,"$$log",$$plusargs)' \
   bash scripts/a1_gate_bench.sh --cases $(A1_DIR)/cases $(addprefix --run ,$(A1_GATE_RUNS)) $(if $(filter 2,$(LANES)),--define WC_LANES=2)
 

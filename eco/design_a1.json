@@ -49,7 +49,7 @@
       "+test=../../build/a1/cases/pilot_late",
       "+test=../../build/a1/cases/pilot_set_wins",
       "+test=../../build/a1/cases/workload",
-      "+test=../../build/a1/cases/training",
+      "+test=../../build/a1/cases/pilots",
       "+test=../../build/a1/cases/exponent",
       "+test=../../build/a1/cases/protocol",
       "+test=../../build/a1/cases/config",
