@@ -109,9 +109,9 @@ tool's on the sign-off extraction rules. Sign-off read setup +0.955 ns at
 108 MHz and +0.029 ns at 120 MHz, and hold +0.064 ns, on the same layout.
 
 =======  ===============  ===============  ===============  ===============
-Corner   108 MHz setup    120 MHz setup    hold, any mode   shift setup
+Corner   108 MHz setup    120 MHz setup    hold, any mode   scan test setup
 =======  ===============  ===============  ===============  ===============
-slow     +0.940           +0.014           +0.271           +17.401
+slow     +0.940           +0.014           +0.271           +15.521
 typical  +2.518           +1.592           +0.102           +18.353
 fast     +3.146           +2.220           +0.064           +18.679
 =======  ===============  ===============  ===============  ===============
@@ -437,20 +437,21 @@ and the status word. Of these only the clear bit reaches a port. It enters at
 ``fft_data[7]``, which now also loads ``u_scheduler.tag_fields[9]``, and the
 setup and hold arcs of that pin are A1's.
 
-.. table:: Spare cells used by A1 on r22
+.. table:: Spare cells used by A1 on r54
 
-   =================  ==========  =====  ====  ====
-   Change             Scan flops  NAND2  NOR2  MUX2
-   =================  ==========  =====  ====  ====
-   power term         11          7      15    1
-   pilot-failure bit  1           3      3     19
-   =================  ==========  =====  ====  ====
+   =================  ==========  =====  ====  ===  ====
+   Change             Scan flops  NAND2  NOR2  INV  MUX2
+   =================  ==========  =====  ====  ===  ====
+   power term         27          17     29    10   41
+   pilot-failure bit  1           3      3     0    17
+   =================  ==========  =====  ====  ===  ====
 
-Ten of the pilot-failure bit's MUX2 serve as repeaters on the long routes of
-the flag, the pilot decode and the clear bit. No inverter was needed, and the
-60 cells were each taken within 73 um of the point that the ECO chose. The
-multiplexer, the pilot-failure flop and its gates stand within 22 um of the
-accept register.
+Sixteen of the scan flops carry the beat's ``xmin`` from lane 2's exponent
+register to combine's ``Q``, each fed by a MUX2 beside the register before it,
+and 27 INV or NOR2 invert the bits of ``Q`` beside their registers. Thirteen
+MUX2 serve as repeaters on long routes. The cells were each taken within
+132 um of the point that the ECO chose, and the multiplexer, the
+pilot-failure flop and its gates stand within 17 um of the accept register.
 
 We check that A1 is metal-only by a layout XOR against A0. Every layer but
 mcon, met1 to met4 and via1 to via3 (with their pin and label purposes) must
@@ -473,9 +474,8 @@ pass. A1 is built on the finished A0 in four steps:
 #. ``make views`` makes the views of both layouts, with ``xor.txt`` in A1's.
 
 The ECO's inputs include A0's finished database, so ``make a1-finish`` builds
-A1 again whenever A0 changes. On r33 it again used 60 spares and rerouted 123
-nets with no router or antenna violation; on r54 it used 58 (12 scan flops,
-10 NAND2, 18 NOR2 and 18 MUX2) and rerouted 124 nets, with none either.
+A1 again whenever A0 changes. On r54 it uses 148 spares and reroutes 239
+nets, with no router or antenna violation.
 
 Checks
 ------

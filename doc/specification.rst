@@ -703,10 +703,14 @@ channel beside the decision memory.
      - 0
      - A0 register, input moved from its tie to ``fft_data[7]``
      - clear bit of a configuration beat
+   * - ``u_combine.min_exponent_pipe[3]`` to ``[6]``
+     - 3 to 6
+     - 16 spare scan flops, behind lane 2's ``min_exponent_pipe[2]``
+     - the beat's ``xmin``, one stage each
    * - ``u_combine.power_low``
      - 7
      - spare scan flop
-     - ``Q < 1024``
+     - ``Q < 2^(6 + xmin)``
    * - ``u_validate.power_low_pipe[8]`` to ``[17]``
      - 8 to 17
      - 10 spare scan flops
@@ -726,8 +730,9 @@ channel beside the decision memory.
 
 The spare flops have no reset pin. Reset clears the pilot-failure flag through
 its hold term, while the smoothing unit's writing pipe, which gates the set,
-is held in reset. The power flags need no reset, because a beat reaches the
-accept register only after its flag has passed every stage.
+is held in reset. The power flags and the ``xmin`` stages need no reset,
+because a beat reaches the accept register only after its flag has passed
+every stage.
 
 .. list-table:: Spare cells of A1
    :header-rows: 1
@@ -740,22 +745,30 @@ accept register only after its flag has passed every stage.
      - MUX2
      - Placed
    * - Power term
-     - 11
-     - 7
-     - 15
-     - 0
-     - 1
-     - comparator and stage-7 flop beside ``u_combine.sum_power``, stages 8 to
-       17 in the respin group, multiplexer beside the accept register
+     - 27
+     - 17
+     - 29
+     - 10
+     - 41
+     - ``xmin`` stages along the way from lane 2's exponent register to
+       ``Q``, comparator and stage-7 flop beside ``u_combine.sum_power``,
+       stages 8 to 17 in the respin group, multiplexer beside the accept
+       register
    * - Pilot-failure bit
      - 1
      - 3
      - 3
      - 0
-     - 9
+     - 17
      - pilot decode beside antenna 1's stage-17 tag, clear decode beside
        combine's stage-7 tag, flag with its set and hold gates beside the
        accept register
+
+The comparator inverts each bit of ``Q`` first, on an INV or a NOR2 beside
+its register, because those registers are weak flops that already drive the
+scale stage. It then shifts the bits below 21 down by ``xmin`` through three
+levels of MUX2 and admits, for each bit of ``xmin`` that is low, the bits that
+its shift would pass over.
 
 The accept register's input had 0.44 ns of setup slack at the slow corner in
 the r10 sign-off, and the flag's set comes from the same comparison, so the
@@ -910,14 +923,15 @@ Respin A1 at two lanes
 A1's registers move with the stages. The power flag ``Q < 2^(6 + xmin)`` is
 registered at stage 8 (``u_combine.power_low``) and carried by eleven
 registers (``u_validate.power_low_pipe[9]`` to ``[19]``) to the accept
-register at stage 20, so the change takes 12 spare scan flops for the power
+register at stage 20. ``xmin`` comes from lane 0's stage-3 exponent register
+and takes stages 4 to 7, so the change takes 28 spare scan flops for the power
 term and one for the pilot-failure bit. The pilot subcarrier is decoded from
 antenna 1's smoothing tag at stage 19. On the derivative's layout the clear
 bit's register clocks about 0.3 ns after the port's reference, and two power
 flag stages on different clock leaves missed hold by 0.01 ns, so the clear
 bit's branch starts at a spare MUX2 beside the port buffer and each power flag
-stage takes its input through a spare MUX2. A1 on l2-r05 uses 71 spares (13
-scan flops, 10 NAND2, 18 NOR2 and 30 MUX2) against 58 on r54. The
+stage takes its input through a spare MUX2. A1 on l2-r05 uses 163 spares (29
+scan flops, 20 NAND2, 32 NOR2, 10 INV and 72 MUX2) against 148 on r54. The
 pilot-failure bit is set at ``t_d + 20`` and sampled and cleared at
 ``t_s + 9``, so a status word includes the failures of data beats with
 ``t_s - t_d >= 12``, and a failure found later stays for the next word.

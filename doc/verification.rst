@@ -332,7 +332,7 @@ stimulus, and power_floor also from thresholds of 1023 and 1025 at its
 exponent 4. It derives bit 9 a second way from the recorded edges and compares
 the two. Replaying each A0 stimulus through the A0 model must give its
 committed expectations. With ``eco/a1_rtl.patch``, ``scripts/a1_bench.sh``
-passed the unit tests, the case check and all 16 bench runs. Without it, the
+passed the unit tests, the case check and all 17 bench runs. Without it, the
 A0 RTL failed power_floor, the three pilot runs, config and back_to_back, at
 the outputs where the A1 model differs from A0. Each new check of the model
 was seen to fail on a model with one rule changed (a clear that beats a set, a
@@ -348,18 +348,19 @@ Not covered
 * Rounding of old estimates at read exponents above 12 changes no output in
   any run, because such antennas are weak and their share is shifted away.
 * The A1 bench in sign-off holds twelve runs, the most that sign-off takes:
-  the four A1 runs and eight A0 stimuli (workload, training, exponent,
-  protocol, config, reset, pilots and random seed 1). ``scripts/a1_bench.sh``
-  runs all of them at RTL, stalls, fade, back_to_back and random seed 2
-  included. Release 1.1 took exponent and pilots into sign-off's twelve in
-  place of stalls and back_to_back: with those, the whole sign-off run of A1
-  on r33 at commit eeb1504 left mutants 11 (a compare bit of the demapper's
-  threshold) and 27 (a bit of lane 0's pilot product) alive, which A0's
-  exponent and pilots runs catch; with the new twelve, sign-off's mutants check
-  of A1 (``--only bench,mutants``) caught both, and left only the three
-  survivors that A0's draw leaves (section Mutants and coverage). Decoder
-  stalls and back_to_back's changed soft values are therefore not run on A1's
-  netlists at gate level.
+  the five A1 runs and seven A0 stimuli (workload, pilots, exponent,
+  protocol, config, reset and random seed 1). ``scripts/a1_bench.sh`` runs
+  all of them at RTL, training, stalls, fade, back_to_back and random seed 2
+  included, and ``make a1-gate-bench`` runs stalls, back_to_back and training
+  on A1's synthesized and routed netlists. Release 1.1 took exponent and
+  pilots into sign-off's twelve in place of stalls and back_to_back, because
+  without them the whole sign-off run of A1 on r33 at commit eeb1504 left
+  mutants 11 (a compare bit of the demapper's threshold) and 27 (a bit of
+  lane 0's pilot product) alive. For power_exponent, training left the twelve:
+  on A1 of release 1.3, sign-off's mutants check (``--only
+  bench,coverage,mutants``) then leaves 24 and 93, the survivors that A0's
+  draw leaves (section Mutants and coverage), where leaving out pilots instead
+  also left 28 (a bit of lane 0's check product).
 * The A1 power term judges the old estimate, so a subcarrier that falls below
   the threshold stays frozen until the next training symbol (run power_floor
   shows it). This is a property of the specified rule and is listed in the
