@@ -5,14 +5,14 @@ wimble_chest,cell_area_um2,1.18768e+06
 wimble_chest,core_area_um2,5.7047e+06
 wimble_chest,die_area_um2,5.75865e+06
 wimble_chest,excepted_endpoints,1152
-wimble_chest,exceptions,8
+wimble_chest,exceptions,6
 wimble_chest,hold_slack_ns,0.06419
 wimble_chest,max_delays_ns,49.259
 wimble_chest,period_ns,9.259
 wimble_chest,power_mw,194.787
 wimble_chest,setup_slack_ns,0.954739
 wimble_chest,synth_cells,91667
-wimble_chest,timed_endpoints,75147
+wimble_chest,timed_endpoints,93361
 wimble_chest,wire_length_um,5.03381e+06
 wimble_chest-a1,bench_latency_cycles,9
 wimble_chest-a1,bench_symbol_cycles,364
@@ -59,6 +59,21 @@ wimble_chest-a1-release-1.1,setup_slack_ns,0.048389
 wimble_chest-a1-release-1.1,synth_cells,83263
 wimble_chest-a1-release-1.1,timed_endpoints,75147
 wimble_chest-a1-release-1.1,wire_length_um,5.04044e+06
+wimble_chest-a1-release-1.2,bench_latency_cycles,9
+wimble_chest-a1-release-1.2,bench_symbol_cycles,364
+wimble_chest-a1-release-1.2,cell_area_um2,1.18768e+06
+wimble_chest-a1-release-1.2,core_area_um2,5.7047e+06
+wimble_chest-a1-release-1.2,die_area_um2,5.75865e+06
+wimble_chest-a1-release-1.2,excepted_endpoints,1154
+wimble_chest-a1-release-1.2,exceptions,8
+wimble_chest-a1-release-1.2,hold_slack_ns,0.064189
+wimble_chest-a1-release-1.2,max_delays_ns,49.259
+wimble_chest-a1-release-1.2,period_ns,9.259
+wimble_chest-a1-release-1.2,power_mw,194.833
+wimble_chest-a1-release-1.2,setup_slack_ns,0.954739
+wimble_chest-a1-release-1.2,synth_cells,91701
+wimble_chest-a1-release-1.2,timed_endpoints,75173
+wimble_chest-a1-release-1.2,wire_length_um,5.03837e+06
 wimble_chest-release-1.0,bench_latency_cycles,9
 wimble_chest-release-1.0,bench_symbol_cycles,364
 wimble_chest-release-1.0,cell_area_um2,1.11801e+06
@@ -89,20 +104,35 @@ wimble_chest-release-1.1,setup_slack_ns,0.050013
 wimble_chest-release-1.1,synth_cells,83201
 wimble_chest-release-1.1,timed_endpoints,75121
 wimble_chest-release-1.1,wire_length_um,5.03542e+06
+wimble_chest-release-1.2,bench_latency_cycles,9
+wimble_chest-release-1.2,bench_symbol_cycles,364
+wimble_chest-release-1.2,cell_area_um2,1.18768e+06
+wimble_chest-release-1.2,core_area_um2,5.7047e+06
+wimble_chest-release-1.2,die_area_um2,5.75865e+06
+wimble_chest-release-1.2,excepted_endpoints,1152
+wimble_chest-release-1.2,exceptions,8
+wimble_chest-release-1.2,hold_slack_ns,0.06419
+wimble_chest-release-1.2,max_delays_ns,49.259
+wimble_chest-release-1.2,period_ns,9.259
+wimble_chest-release-1.2,power_mw,194.787
+wimble_chest-release-1.2,setup_slack_ns,0.954739
+wimble_chest-release-1.2,synth_cells,91667
+wimble_chest-release-1.2,timed_endpoints,75147
+wimble_chest-release-1.2,wire_length_um,5.03381e+06
 wimble_chest_120,bench_latency_cycles,9
 wimble_chest_120,bench_symbol_cycles,364
 wimble_chest_120,cell_area_um2,1.18768e+06
 wimble_chest_120,core_area_um2,5.7047e+06
 wimble_chest_120,die_area_um2,5.75865e+06
 wimble_chest_120,excepted_endpoints,1152
-wimble_chest_120,exceptions,8
+wimble_chest_120,exceptions,6
 wimble_chest_120,hold_slack_ns,0.06419
 wimble_chest_120,max_delays_ns,48.333
 wimble_chest_120,period_ns,8.333
 wimble_chest_120,power_mw,212.239
 wimble_chest_120,setup_slack_ns,0.028739
 wimble_chest_120,synth_cells,91667
-wimble_chest_120,timed_endpoints,75147
+wimble_chest_120,timed_endpoints,93361
 wimble_chest_120,wire_length_um,5.03381e+06
 wimble_chest_120-a1,bench_latency_cycles,9
 wimble_chest_120-a1,bench_symbol_cycles,364
@@ -119,51 +149,6 @@ wimble_chest_120-a1,setup_slack_ns,0.028741
 wimble_chest_120-a1,synth_cells,91701
 wimble_chest_120-a1,timed_endpoints,75173
 wimble_chest_120-a1,wire_length_um,5.03837e+06
-wimble_chest-release-1.2,bench_latency_cycles,9
-wimble_chest-release-1.2,bench_symbol_cycles,364
-wimble_chest-release-1.2,cell_area_um2,1.18768e+06
-wimble_chest-release-1.2,core_area_um2,5.7047e+06
-wimble_chest-release-1.2,die_area_um2,5.75865e+06
-wimble_chest-release-1.2,excepted_endpoints,1152
-wimble_chest-release-1.2,exceptions,8
-wimble_chest-release-1.2,hold_slack_ns,0.06419
-wimble_chest-release-1.2,max_delays_ns,49.259
-wimble_chest-release-1.2,period_ns,9.259
-wimble_chest-release-1.2,power_mw,194.787
-wimble_chest-release-1.2,setup_slack_ns,0.954739
-wimble_chest-release-1.2,synth_cells,91667
-wimble_chest-release-1.2,timed_endpoints,75147
-wimble_chest-release-1.2,wire_length_um,5.03381e+06
-wimble_chest-a1-release-1.2,bench_latency_cycles,9
-wimble_chest-a1-release-1.2,bench_symbol_cycles,364
-wimble_chest-a1-release-1.2,cell_area_um2,1.18768e+06
-wimble_chest-a1-release-1.2,core_area_um2,5.7047e+06
-wimble_chest-a1-release-1.2,die_area_um2,5.75865e+06
-wimble_chest-a1-release-1.2,excepted_endpoints,1154
-wimble_chest-a1-release-1.2,exceptions,8
-wimble_chest-a1-release-1.2,hold_slack_ns,0.064189
-wimble_chest-a1-release-1.2,max_delays_ns,49.259
-wimble_chest-a1-release-1.2,period_ns,9.259
-wimble_chest-a1-release-1.2,power_mw,194.833
-wimble_chest-a1-release-1.2,setup_slack_ns,0.954739
-wimble_chest-a1-release-1.2,synth_cells,91701
-wimble_chest-a1-release-1.2,timed_endpoints,75173
-wimble_chest-a1-release-1.2,wire_length_um,5.03837e+06
-wimble_chest_120-release-1.2,bench_latency_cycles,9
-wimble_chest_120-release-1.2,bench_symbol_cycles,364
-wimble_chest_120-release-1.2,cell_area_um2,1.18768e+06
-wimble_chest_120-release-1.2,core_area_um2,5.7047e+06
-wimble_chest_120-release-1.2,die_area_um2,5.75865e+06
-wimble_chest_120-release-1.2,excepted_endpoints,1152
-wimble_chest_120-release-1.2,exceptions,8
-wimble_chest_120-release-1.2,hold_slack_ns,0.06419
-wimble_chest_120-release-1.2,max_delays_ns,48.333
-wimble_chest_120-release-1.2,period_ns,8.333
-wimble_chest_120-release-1.2,power_mw,212.239
-wimble_chest_120-release-1.2,setup_slack_ns,0.028739
-wimble_chest_120-release-1.2,synth_cells,91667
-wimble_chest_120-release-1.2,timed_endpoints,75147
-wimble_chest_120-release-1.2,wire_length_um,5.03381e+06
 wimble_chest_120-a1-release-1.2,bench_latency_cycles,9
 wimble_chest_120-a1-release-1.2,bench_symbol_cycles,364
 wimble_chest_120-a1-release-1.2,cell_area_um2,1.18768e+06
@@ -179,3 +164,18 @@ wimble_chest_120-a1-release-1.2,setup_slack_ns,0.028741
 wimble_chest_120-a1-release-1.2,synth_cells,91701
 wimble_chest_120-a1-release-1.2,timed_endpoints,75173
 wimble_chest_120-a1-release-1.2,wire_length_um,5.03837e+06
+wimble_chest_120-release-1.2,bench_latency_cycles,9
+wimble_chest_120-release-1.2,bench_symbol_cycles,364
+wimble_chest_120-release-1.2,cell_area_um2,1.18768e+06
+wimble_chest_120-release-1.2,core_area_um2,5.7047e+06
+wimble_chest_120-release-1.2,die_area_um2,5.75865e+06
+wimble_chest_120-release-1.2,excepted_endpoints,1152
+wimble_chest_120-release-1.2,exceptions,8
+wimble_chest_120-release-1.2,hold_slack_ns,0.06419
+wimble_chest_120-release-1.2,max_delays_ns,48.333
+wimble_chest_120-release-1.2,period_ns,8.333
+wimble_chest_120-release-1.2,power_mw,212.239
+wimble_chest_120-release-1.2,setup_slack_ns,0.028739
+wimble_chest_120-release-1.2,synth_cells,91667
+wimble_chest_120-release-1.2,timed_endpoints,75147
+wimble_chest_120-release-1.2,wire_length_um,5.03381e+06

@@ -1,13 +1,107 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off runs of releases 1.2 and 1.1, with and
-without the release bars. The runs write their reports under ``build/signoff/NAME``
+Short excerpts of the whole sign-off runs of releases 1.3, 1.2 and 1.1, with
+and without the release bars. The runs write their reports under ``build/signoff/NAME``
 (or the folder that ``--out`` names), and their figures to
 ``runs/signoff.csv``.
 The times that a run prints for each check are end times counted from the
 start of the run. The excerpts of release 1.0 stand in this file at commit
 51565ad.
+
+Release 1.3: A0 at 108 MHz, ``wimble_chest`` on r54
+---------------------------------------------------
+
+``make signoff-a0 SIGNOFF_FLAGS="-j 11"`` at commit 8a8ac24 ran the own checks
+and then ``signoff run signoff/wimble_chest.toml -D layout=build/flow -D synthesis=build/synth --record -j 11``, 1,885 s to the last check::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 15 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  coverage     3 of 3 items passed, 26 s
+   PASS  grid         7 of 7 items passed, 62 s
+   PASS  structure    6 of 6 items passed, 70 s
+   PASS  antenna      1 of 1 items passed, 120 s
+   PASS  macros       11 of 11 items passed, 179 s
+   PASS  parasitics   3 of 3 items passed, 194 s
+   PASS  electrical   19 of 19 items passed, 194 s
+   PASS  crossings    6 of 6 items passed, 195 s
+   PASS  placement    4 of 4 items passed, 208 s
+   PASS  slack        48 of 48 items passed, 208 s
+   PASS  corners      12 of 12 items passed, 215 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  mutants      2 of 2 items passed, 284 s
+   PASS  gatesim      24 of 24 items passed, 340 s
+   PASS  exceptions   3 of 3 items passed, 352 s
+   PASS  constrained  19 of 19 items passed, 354 s
+   PASS  clocks       10 of 10 items passed, 354 s
+   PASS  sdc          20 of 20 items passed, 354 s
+   PASS  power        3 of 3 items passed, 504 s
+   PASS  ir           2 of 2 items passed, 573 s
+   PASS  routing      5 of 5 items passed, 629 s
+   PASS  rtl          7 of 7 items passed, 879 s
+   PASS  lvs          11 of 11 items passed, 1037 s
+   PASS  drc          3 of 3 items passed, 1885 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wimble_chest: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures: setup +0.955 ns at ss and hold +0.064 ns at ff at 9.259 ns, in the
+functional mode on the path that release 1.2 names below; in the scan test
+mode setup +15.223 ns (``scan_en`` to lane 3's ``decision_cross[3]``) and hold
++0.064 ns. ``power_mw`` 194.79 mW on the workload (estimate), 93,361 timed
+endpoints and 6 exceptions (75,147 and 8 in release 1.2, whose shift mode held
+``scan_en`` and ``test_mode`` by case analysis). Mutant survivors 23 and 93.
+
+Release 1.3: A0 at 120 MHz, ``wimble_chest_120`` on r54
+-------------------------------------------------------
+
+``make signoff-a0-120 SIGNOFF_FLAGS="-j 12"`` at commit 7d04ac0 ran
+``signoff run signoff/wimble_chest_120.toml -D layout=build/flow -D synthesis=build/synth --record -j 12``, 1,908 s to the last check::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 13 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  coverage     3 of 3 items passed, 22 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  structure    6 of 6 items passed, 59 s
+   PASS  antenna      1 of 1 items passed, 115 s
+   PASS  crossings    6 of 6 items passed, 163 s
+   PASS  macros       11 of 11 items passed, 163 s
+   PASS  placement    4 of 4 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 193 s
+   PASS  parasitics   3 of 3 items passed, 196 s
+   PASS  electrical   19 of 19 items passed, 198 s
+   PASS  slack        48 of 48 items passed, 222 s
+   PASS  corners      12 of 12 items passed, 225 s
+   PASS  mutants      2 of 2 items passed, 252 s
+   PASS  gatesim      24 of 24 items passed, 285 s
+   PASS  exceptions   3 of 3 items passed, 370 s
+   PASS  clocks       10 of 10 items passed, 372 s
+   PASS  sdc          20 of 20 items passed, 373 s
+   PASS  constrained  19 of 19 items passed, 373 s
+   PASS  power        3 of 3 items passed, 460 s
+   PASS  ir           2 of 2 items passed, 526 s
+   PASS  routing      5 of 5 items passed, 578 s
+   PASS  rtl          7 of 7 items passed, 825 s
+   PASS  lvs          11 of 11 items passed, 1024 s
+   PASS  drc          3 of 3 items passed, 1908 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wimble_chest_120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures: setup +0.029 ns at ss and hold +0.064 ns at ff at 8.333 ns, the same
+worst path, ``power_mw`` 212.24 mW (estimate). Mutant survivors 23 and 93.
 
 Worst setup paths of release 1.2's levels
 -----------------------------------------
