@@ -127,7 +127,7 @@ check-floorplan-bad: $(FLOW_DIR)/place.odb
 	    -e '/^ *- rst_n /,/;$$/s/+ PLACED ( \([0-9]*\) [0-9]* ) N/+ PLACED ( \1 $(shell sed -n 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ).*/\1/p' $(FLOW_DIR)/place.def) ) S/' \
 	    $(FLOW_DIR)/place.def > $(FLOW_DIR)/place_bad.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --start $(FLOW_DIR)/scan_swap.def --placed $(FLOW_DIR)/place_bad.def --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(filter %.lef,$(VIEWS)) > $(FLOW_DIR)/place_bad.txt; test $$? -eq 1
-	cat $(FLOW_DIR)/place_bad.txt
+	grep -v "^LISTED " $(FLOW_DIR)/place_bad.txt
 	grep -q '^FAIL macro orientation' $(FLOW_DIR)/place_bad.txt
 	grep -q '^FAIL pin sides' $(FLOW_DIR)/place_bad.txt
 
