@@ -538,7 +538,7 @@ on estimated wires, and the tree's buffers and levels.
      - 6,436
      - 0
      - 4,825,098
-     - the layout of release 1.2; sign-off figures in signoff.csv; the last whole run, the views and the runs with the release bars in r54_release_1_2.rst
+     - the layout of release 1.2; sign-off figures in signoff.csv; the last whole run, the views and the runs with the release bars in r54_release_1_2.rst; release 1.3 keeps it and makes A1 again on it (r54_a1_power_floor.rst)
    * - l2-r01
      - b983671
      - synthesis of the two-lane derivative

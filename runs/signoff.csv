@@ -20,15 +20,15 @@ wimble_chest-a1,cell_area_um2,1.18768e+06
 wimble_chest-a1,core_area_um2,5.7047e+06
 wimble_chest-a1,die_area_um2,5.75865e+06
 wimble_chest-a1,excepted_endpoints,1154
-wimble_chest-a1,exceptions,8
-wimble_chest-a1,hold_slack_ns,0.064189
+wimble_chest-a1,exceptions,6
+wimble_chest-a1,hold_slack_ns,0.06419
 wimble_chest-a1,max_delays_ns,49.259
 wimble_chest-a1,period_ns,9.259
-wimble_chest-a1,power_mw,194.833
+wimble_chest-a1,power_mw,194.889
 wimble_chest-a1,setup_slack_ns,0.954739
-wimble_chest-a1,synth_cells,91701
-wimble_chest-a1,timed_endpoints,75173
-wimble_chest-a1,wire_length_um,5.03837e+06
+wimble_chest-a1,synth_cells,91760
+wimble_chest-a1,timed_endpoints,93419
+wimble_chest-a1,wire_length_um,5.04755e+06
 wimble_chest-a1-release-1.0,bench_latency_cycles,9
 wimble_chest-a1-release-1.0,bench_symbol_cycles,364
 wimble_chest-a1-release-1.0,cell_area_um2,1.11801e+06
@@ -140,15 +140,15 @@ wimble_chest_120-a1,cell_area_um2,1.18768e+06
 wimble_chest_120-a1,core_area_um2,5.7047e+06
 wimble_chest_120-a1,die_area_um2,5.75865e+06
 wimble_chest_120-a1,excepted_endpoints,1154
-wimble_chest_120-a1,exceptions,8
-wimble_chest_120-a1,hold_slack_ns,0.064189
+wimble_chest_120-a1,exceptions,6
+wimble_chest_120-a1,hold_slack_ns,0.06419
 wimble_chest_120-a1,max_delays_ns,48.333
 wimble_chest_120-a1,period_ns,8.333
-wimble_chest_120-a1,power_mw,212.29
-wimble_chest_120-a1,setup_slack_ns,0.028741
-wimble_chest_120-a1,synth_cells,91701
-wimble_chest_120-a1,timed_endpoints,75173
-wimble_chest_120-a1,wire_length_um,5.03837e+06
+wimble_chest_120-a1,power_mw,212.352
+wimble_chest_120-a1,setup_slack_ns,0.028739
+wimble_chest_120-a1,synth_cells,91760
+wimble_chest_120-a1,timed_endpoints,93419
+wimble_chest_120-a1,wire_length_um,5.04755e+06
 wimble_chest_120-a1-release-1.2,bench_latency_cycles,9
 wimble_chest_120-a1-release-1.2,bench_symbol_cycles,364
 wimble_chest_120-a1-release-1.2,cell_area_um2,1.18768e+06
