@@ -14,23 +14,29 @@ pilot-failure bit to the status word.
 
 ![Layout of r54, release 1.2](doc/layout.png)
 
-**Status: release 1.2 on layout r54.** The flow now builds one layout for both
-grades, r54, at the 120 MHz grade's 8.333 ns, and A1 on it by the same
-metal-only ECO. The whole sign-off runs of all four levels, A0 and A1 at
-8.333 ns (`wimble_chest_120`, `wimble_chest_120-a1`) and at 9.259 ns
-(`wimble_chest`, `wimble_chest-a1`), end in SIGNOFF PASS with nothing listed
-as open, each recorded in `runs/signoff.csv`. The runs with the release bars of all four levels (`make release`) end in SIGNOFF PASS too, every figure equal to the record. On the workload sign-off estimates
-212.24 mW (A0) and 212.29 mW (A1) at 120 MHz, under the grade's 217 mW, and
-194.79 mW and 194.83 mW at 108 MHz, under 199 mW. The clock tree's aims for
-the grade, a mean latency of 3.5 ns and 0.20 ns of skew, are not met. See
-[What is open](#what-is-open).
+**Status: release 1.3 on layout r54, commit 650a5d6.** Release 1.3 keeps release 1.2's
+layout r54 for A0, rebuilt equal to the byte, and makes A1 again on it. A1's
+power term now holds the old estimate's antenna-summed power to a fixed floor
+of 2^6 in units of the estimate, `Q >= 2^(6 + xmin)`; release 1.2 compared `Q`
+with 1024, so its floor moved by 3 dB with each step of the block exponent.
+Sign-off's scan test mode now times `scan_en` and `test_mode` from their ports,
+and the hand-off models carry their setup and hold arcs. The whole sign-off
+runs of all four levels, A0 and A1 at 9.259 ns (`wimble_chest`,
+`wimble_chest-a1`) and at 8.333 ns (`wimble_chest_120`, `wimble_chest_120-a1`),
+end in SIGNOFF PASS, each recorded in `runs/signoff.csv`
+(`runs/r54_a1_power_floor.rst`). The starting utilization, counted with the
+spares as the specification counts it, is 59.7% against 55%, and the outline
+cannot grow, so the miss is listed in `signoff/pending`. The runs with the
+release bars were not made for release 1.3. See [What is open](#what-is-open).
 
-Release 1.1 (layout r33, commit 91b2522) stays signed off at 108 MHz and
-buildable from its commit; see [Releases](#releases).
+Releases 1.2 (commit f5573f7) and 1.1 (layout r33, commit 91b2522) stay
+signed off and buildable from their commits; see [Releases](#releases).
 
-**In progress: the two-lane derivative `wimble_chest_l2`** (layout l2-r05).
-Its first whole sign-off run fails on one DRC fault and on power (230.81 mW
-against 199 mW on the two-lane workload); every other check passes. See
+**Deferred: the two-lane derivative `wimble_chest_l2`** (layout l2-r05).
+Its first whole sign-off run failed on one DRC fault and on power (230.81 mW
+against 199 mW on the two-lane workload), with every other check passing. A1
+with release 1.3's power floor builds on it (163 spares, equivalence and XOR
+pass), but no sign-off run of it was made. See
 [The two-lane derivative](#the-two-lane-derivative).
 
 ## Targets and results
@@ -43,32 +49,33 @@ whole runs are kept in `runs/signoff.csv` with short excerpts in
 - 1.1: A0 on r33 recorded at commit 635bb42 and released at 6779f49;
   A1 on r33 recorded at bf2a415 and released at bf2a415. Their rows are kept
   as `wimble_chest-release-1.1` and `wimble_chest-a1-release-1.1`.
-- 1.2: A0 at 120 MHz (`wimble_chest_120`) on r54 recorded at commit c10764e, A1 at 120 MHz (`wimble_chest_120-a1`) at 70ca89a, A0 at 108 MHz (`wimble_chest`) at 62f6bbc and A1 at 108 MHz (`wimble_chest-a1`) at bc7ec50, all from whole runs started after 947f1ce, whose CI dry run rebuilt r54 and its A1 to the byte (`runs/r54_release_1_2.rst`).
+- 1.3: A0 at 108 MHz (`wimble_chest`) recorded at commit 71f5c18 and at 120 MHz (`wimble_chest_120`) at 71f5c18, A1 at 108 MHz (`wimble_chest-a1`) and at 120 MHz (`wimble_chest_120-a1`) at 650a5d6, all on the layouts that `make flow` and `make a1-finish` built from the sources of commit 7d04ac0 (`final.def` sha256 9895ecfb for A0 and 5b63865f for A1, which the CI dry run of that commit rebuilt equal to the byte).
+- 1.2: A0 at 120 MHz (`wimble_chest_120`) on r54 recorded at commit c10764e, A1 at 120 MHz (`wimble_chest_120-a1`) at 70ca89a, A0 at 108 MHz (`wimble_chest`) at 62f6bbc and A1 at 108 MHz (`wimble_chest-a1`) at bc7ec50, all from whole runs started after 947f1ce, whose CI dry run rebuilt r54 and its A1 to the byte (`runs/r54_release_1_2.rst`). Their rows are kept as `wimble_chest-release-1.2`, `wimble_chest-a1-release-1.2`, `wimble_chest_120-release-1.2` and `wimble_chest_120-a1-release-1.2`; this table gave their figures at commit f5573f7.
 
 Figures at the slow corner that touch the SRAMs, and the power and IR figures,
 are estimates, because the macros have typical timing and power views only.
 
-| Target | Specification | 1.1: A0 (r33) | 1.1: A1 | 1.2 at 108 MHz: A0 (r54) | 1.2 at 108 MHz: A1 | 1.2 at 120 MHz: A0 (r54) | 1.2 at 120 MHz: A1 | Run |
+| Target | Specification | 1.1: A0 (r33) | 1.1: A1 | 1.3 at 108 MHz: A0 (r54) | 1.3 at 108 MHz: A1 | 1.3 at 120 MHz: A0 (r54) | 1.3 at 120 MHz: A1 | Run |
 |---|---|---|---|---|---|---|---|---|
 | Clock | 108 MHz (9.259 ns), and 8.333 ns for the grade, at ss, 1.60 V, 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.050 ns | setup +0.048 ns | setup +0.955 ns | setup +0.955 ns | setup +0.029 ns | setup +0.029 ns | sign-off runs |
 | Hold | met at ff, 0.05 ns uncertainty | +0.091 ns | +0.091 ns | +0.064 ns | +0.064 ns | +0.064 ns | +0.064 ns | sign-off runs |
-| Scan shift mode | 25 MHz | setup +17.44 ns, hold +0.091 ns | setup +17.44 ns, hold +0.091 ns | setup +17.48 ns, hold +0.064 ns | setup +17.48 ns, hold +0.064 ns | setup +17.48 ns, hold +0.064 ns | setup +17.48 ns, hold +0.064 ns | sign-off runs |
+| Scan test mode | 25 MHz; 1.3 times `scan_en` and `test_mode` from their ports, 1.1 held them by case analysis | setup +17.44 ns, hold +0.091 ns | setup +17.44 ns, hold +0.091 ns | setup +15.22 ns (`scan_en`), hold +0.064 ns | setup +15.22 ns (`scan_en`), hold +0.064 ns | setup +15.22 ns (`scan_en`), hold +0.064 ns | setup +15.22 ns (`scan_en`), hold +0.064 ns | sign-off runs |
 | Latency | at most 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | bench, workload |
 | Throughput | 364 beats per 864-cycle symbol period | 364 cycles | 364 cycles | 364 cycles | 364 cycles | 364 cycles | 364 cycles | bench, workload |
 | Die area | at most 5,770,000 um2, about 2:1 | 3387.44 x 1700.00 um (1.99:1) | the same | the same | the same | the same | the same | sign-off goals |
-| Utilization | 55% at the start of placement | 54.6% | unchanged | 57.1% | unchanged | 57.1% | unchanged | `make check-floorplan` (55% +- 3 points) |
-| Size | about 84,000 cells | 83,201 | 83,263 | 91,667 | 91,701 | 91,667 | 91,701 | sign-off runs |
-| Port-register skew | within 2% of the period or 300 ps of the mean arrival (500 ps with macros) | 0.22 ns | 0.22 ns | 0.32 ns | 0.32 ns | 0.32 ns | 0.32 ns | sign-off runs |
+| Utilization | 55% at the start of placement, including spares | 54.6% | unchanged | 59.7% with the spares (57.1% without), listed miss | unchanged | the same | unchanged | `make check-floorplan` (55% +- 3 points) |
+| Size | about 84,000 cells | 83,201 | 83,263 | 91,667 | 91,760 | 91,667 | 91,760 | sign-off runs |
+| Port-register skew | within 2% of the period or 300 ps of the mean arrival (500 ps with macros) | 0.22 ns | 0.22 ns | 0.32 ns; scan test mode 0.80 ns (within 1.2 ns) | the same | the same | the same | sign-off runs |
 | Clock tree at ss | none | mean 4.25 ns, skew 0.36 ns, slew 122 ps | the same | mean 4.72 ns, skew 0.96 ns, slew 128 ps | the same | the same | the same | sign-off runs |
 | Static IR drop | 3% per rail | 1.28% | 1.28% | 1.33% | 1.33% | 1.47% | 1.47% | sign-off runs, workload at the grade's period |
-| Power | 199 mW at 108 MHz and 217 mW at 120 MHz for release 1.2 (none in the specification) | 190.56 mW | 190.60 mW | 194.79 mW | 194.83 mW | 212.24 mW | 212.29 mW | sign-off runs, workload at the grade's period |
+| Power | 199 mW at 108 MHz and 217 mW at 120 MHz for releases 1.2 and 1.3 (none in the specification) | 190.56 mW | 190.60 mW | 194.79 mW | 194.89 mW | 212.24 mW | 212.35 mW | sign-off runs, workload at the grade's period |
 | Routing layers | met1 to met4, met5 for supply only | met1 to met4, no router violation | the same | met1 to met4, no router violation | the same | the same | the same | sign-off runs |
 | Antennas, DRC, LVS | clean | clean | clean | clean | clean | clean | clean | sign-off runs |
-| Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 2.50%, reach met; three respin groups | 60 spares used | 2.50%, reach met; three respin groups | 58 spares used | the same | the same | `make check-spares`; A1's ECO |
+| Spare cells | at least 2% of standard-cell area, every point within 100 um of each kind | 2.50%, reach met; three respin groups | 60 spares used | 2.50%, reach met; three respin groups | 148 spares used | the same | the same | `make check-spares`; A1's ECO |
 | Equivalence | routed netlist equal to the RTL | equal (own proof and sign-off) | equal to the patched RTL | equal (own proof and sign-off) | equal to the patched RTL (own proof and sign-off) | equal (own proof and sign-off) | equal to the patched RTL (own proof and sign-off) | `make equiv`, `make a1-equiv`, sign-off runs |
-| Metal-only respin | A1 changes only mcon, met1 to met4 and via1 to via3 | | XOR empty on the other layers | | XOR empty on the other layers | | the same | `make xor` |
-| A1 bench | the verification plan's A1 cases, every A0 stimulus on the A1 model | | 18 of 18, 12 runs in sign-off's A1 bench | | 18 of 18 (`scripts/a1_bench.sh` in CI); stalls and back_to_back pass on A1's synthesized and routed netlists (`make a1-gate-bench`) | | the same | `scripts/a1_bench.sh`, `make a1-gate-bench`, sign-off runs |
-| Verdict | SIGNOFF PASS | 29 checks; 30 with the release bars | 30 checks; 31 with the release bars | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 30 checks; 31 with the release bars | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 30 checks; 31 with the release bars | sign-off runs |
+| Metal-only respin | A1 changes only mcon, met1 to met4 and via1 to via3 |  | XOR empty on the other layers |  | XOR empty on the other layers |  | the same | `make xor` |
+| A1 bench | the verification plan's A1 cases, every A0 stimulus on the A1 model |  | 18 of 18, 12 runs in sign-off's A1 bench |  | 19 of 19 (`scripts/a1_bench.sh` in CI), 12 runs in sign-off's A1 bench; stalls, back_to_back and training pass on A1's synthesized and routed netlists (`make a1-gate-bench`) |  | the same | `scripts/a1_bench.sh`, `make a1-gate-bench`, sign-off runs |
+| Verdict | SIGNOFF PASS | 29 checks; 30 with the release bars | 30 checks; 31 with the release bars | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | sign-off runs |
 
 A1's synthesized netlist for sign-off is A0's, with the fan-in cones of the 15
 registers that the respin changes taken from a synthesis of the patched RTL
@@ -110,7 +117,7 @@ gives the table by group, by unit and cell kind, and the clock tree of each run.
 Release 1.2's layout r54, synthesized and laid out for 8.333 ns, has 91,667
 cells against r33's 83,201. On the workload at 8.333 ns sign-off estimates
 212.24 mW (macro 60.94, sequential 70.47, clock 38.77 and combinational
-42.06 mW), within the grade's 217 mW; at 9.259 ns it estimates 194.79 mW for A0 and 194.83 mW for A1, within 199 mW. Synthesis at the shorter period costs about 4 mW at 108 MHz against r33's 190.56 mW.
+42.06 mW), within the grade's 217 mW; at 9.259 ns it estimates 194.79 mW for A0 and 194.83 mW for A1, within 199 mW. Release 1.3's A1, with the fixed power floor's 148 spares, reads 194.89 mW at 9.259 ns and 212.35 mW at 8.333 ns. Synthesis at the shorter period costs about 4 mW at 108 MHz against r33's 190.56 mW.
 
 The SRAMs' share rests on their typical Liberty views, which charge each port
 on every clock edge: with the macro group at r22's figure, r33 would read
@@ -226,9 +233,9 @@ end (specification, Floorplan at two lanes; `runs/l2_r01_r05.rst`).
 | Latency | at most 10 cycles | 9 cycles | 9 cycles | 10 cycles | 10 cycles | bench, workload (`l2/workload` for the derivative) |
 | Throughput | at most 864 cycles a symbol | 364 cycles | 364 cycles | 727 cycles (first to last acceptance of 364 beats) | the same | bench, workload |
 | Die area | 5.77 mm2 (four lanes), 5.5 mm2 (derivative), about 2:1 | 3387.44 x 1700.00 um (1.99:1) | the same | 3402.62 x 1610.24 um, 5.48 mm2 (2.11:1) | the same | floorplan stage |
-| Utilization at the start of placement | 55% | 57.1% (+-3 points) | unchanged | 55.6% with the spares (+-1 point) | unchanged | `make check-floorplan` |
+| Utilization at the start of placement | 55% including spares | 57.1% without the spares (release 1.2's check; 59.7% with them) | unchanged | 55.6% with the spares (+-1 point) | unchanged | `make check-floorplan` |
 | Size | about 84,000 cells; about 64,000 for the derivative | 91,667 | 91,701 | 64,312 at synthesis | | synthesis (l2-r01) |
-| Metal-only respin | XOR empty outside mcon, met1 to met4, via1 to via3 | empty | | | empty, 71 spares | `make xor LANES=2` |
+| Metal-only respin | XOR empty outside mcon, met1 to met4, via1 to via3 | empty | | | empty, 71 spares (release 1.2's patch; 163 with release 1.3's) | `make xor LANES=2` |
 
 `make signoff-l2` ran from a fresh clone of commit a4cfe84: it rebuilt l2-r05
 equal to the byte (`final.def` sha256 3a0e29de), passed the own checks, and
@@ -238,7 +245,7 @@ checks and whole run were then made in the same clone with
 `make LANES=2 signoff-a1`, on an A1 layout that a separate make had built
 there during A0's run; its gate-level bench passed, and its whole run failed
 on the same two items. The derivative is therefore not
-signed off, and release 1.3 is not named.
+signed off.
 
 At two lanes every SRAM port is accessed every other cycle, so the closing
 edge after each access keeps the port's clock running through a symbol and
@@ -280,11 +287,14 @@ cells the spread fell to 0.75 ns but the port captures missed setup by up to
 | 1.0 | 51565ad | r22, 233.81 mW | on r22, 233.85 mW | `git checkout 51565ad`, install pytest (that commit's README does not name it; A1's bench needs it), then `make signoff` and `make release` as that commit's README says |
 | 1.1 | 91b2522 | r33, 190.56 mW | on r33, 190.60 mW | `make signoff`, then `make release` |
 | 1.2 | f5573f7 | r54: 212.24 mW at 120 MHz, 194.79 mW at 108 MHz | on r54: 212.29 mW at 120 MHz, 194.83 mW at 108 MHz | `make signoff`, then `make release` |
+| 1.3 | 650a5d6 | r54: 212.24 mW at 120 MHz, 194.79 mW at 108 MHz | on r54, fixed power floor: 212.35 mW at 120 MHz, 194.89 mW at 108 MHz | `make signoff` |
 
 Each release is named by its commit; no tag is part of what lands on the main
 branch. `runs/signoff.csv` keeps release 1.0's rows under the names
 `wimble_chest-release-1.0` and `wimble_chest-a1-release-1.0`, and release
-1.1's under `wimble_chest-release-1.1` and `wimble_chest-a1-release-1.1`.
+1.1's under `wimble_chest-release-1.1` and `wimble_chest-a1-release-1.1`, and
+release 1.2's under the four names ending in `-release-1.2`. Release 1.3's
+rows are the levels' own names.
 
 Release 1.1's runs with the release bars:
 
@@ -319,21 +329,33 @@ Besides power, release 1.1 fixes these points of release 1.0:
 
 ## What is open
 
-- `make signoff` was not run as one make target for release 1.2: its whole
-  runs and own checks were made one by one on the layouts in `build/r54` and
-  `build/a1_r54`, with the same commands given (`runs/r54_release_1_2.rst`,
-  and `runs/r40_grade120_closure.rst` for the first three whole runs);
-  `scripts/a1_bench.sh` and the floorplan, spare, scan and equivalence checks
-  ran in the CI dry run of 947f1ce on the same layouts. `make release` was run
-  as a make target.
+- `make signoff` was not run as one make target for release 1.3: its four
+  parts ran one after another as their own targets (`make signoff-a0`,
+  `make signoff-a0-120`, `make signoff-a1`, `make signoff-a1-120`) in this
+  checkout, each with its own checks first (`runs/r54_a1_power_floor.rst`).
+  The runs with the release bars (`make release`) were not made for release
+  1.3.
+- The starting utilization, counted with the spares as the specification
+  counts it, is 59.7% of the rows (57.1% without them) against 55%. The
+  figure needs about 8.5% more row area, and the die already stands within
+  0.2% of the specification's area limit, so the miss is listed in
+  `signoff/pending` (key `start_utilization`) and `make check-floorplan`
+  prints it as LISTED.
+- A1's fixed floor rejects every data beat of a faint channel whose old
+  estimate's power is below 64 in units of the estimate, so such a channel
+  keeps its training estimates until it is trained again: the -48 dB channel
+  of the A1 case config and the faint packets of back_to_back do so. This is
+  the specified rule (design review row 16).
 - Each A1 level reads its own folder by a fixed path, `build/a1` for the
   four-lane levels and `build/a1_l2` for the derivative's, so a run with
   another `A1_DIR` needs `make a1-tree a1-cases` (with `LANES=2` for the
   derivative) first.
-- The two-lane derivative is not signed off yet: its whole runs, its runs
-  with the release bars, its hand-off views and a CI run with its flow are
-  still to be made, and its clock tree misses the aims (see
-  [Clock tree of the derivative](#clock-tree-of-the-derivative)).
+- The two-lane derivative is deferred and not signed off: its first whole
+  runs of A0 and A1 failed on one DRC fault and on power, its runs with the
+  release bars and its hand-off views are not made, and its clock tree misses
+  the aims (see [Clock tree of the derivative](#clock-tree-of-the-derivative)).
+  CI builds and checks it beside the four-lane block, A1 with release 1.3's
+  patch included.
 - The specification's stall rule has an exception, at both lane counts, for
   a bubble behind the stalled beat, whose credit comes back during the stall
   and shortens or splits the low run of `fft_ready` (design review row 48).
@@ -347,12 +369,12 @@ Besides power, release 1.1 fixes these points of release 1.0:
   answer for the chip in 15 minutes each, and the units of 22 and 93 differ
   at their own ports on inputs that the chip never gives them, so all three
   rest on the reasoning in the verification plan, section Mutants and
-  coverage. On release 1.2's RTL, sign-off's draws leave two of these cases:
-  23 and 93 in A0's at 120 MHz, 24 and 93 in A1's.
-- Sign-off's A1 bench takes twelve runs at most, and release 1.1 put exponent
-  and pilots among them in place of stalls and back_to_back. Those two run on
-  A1 in our own checks only, at RTL (`scripts/a1_bench.sh`) and on its
-  synthesized and routed netlists (`make a1-gate-bench`), not in sign-off.
+  coverage. On release 1.3's RTL, as on release 1.2's, sign-off's draws leave
+  two of these cases: 23 and 93 in A0's, 24 and 93 in A1's.
+- Sign-off's A1 bench takes twelve runs at most, and stalls, back_to_back and
+  training are not among them. Those three run on A1 in our own checks only,
+  at RTL (`scripts/a1_bench.sh`) and on its synthesized and routed netlists
+  (`make a1-gate-bench`), not in sign-off.
 
 ## Building
 
@@ -393,12 +415,13 @@ that a clean clone starts with it empty.
 | `make prove-changes` | release 1.2's changed queue, smoothing unit and scheduler proven equal at their ports to release 1.1's (`make prove-changes-bad`: broken copies that must fail) |
 | `make mutant-proofs` | release 1.1's mutant survivors proved against the release RTL, about 40 minutes (`make mutant-proofs-bad`) |
 
-`make signoff-a1` also runs stalls and back_to_back, which sign-off's A1 bench
-leaves out, on A1's synthesized and routed netlists with the kit's cell models
-before sign-off's run (`make a1-gate-bench`), and checks that both fail on a
-copy of the routed netlist with `dec_valid` inverted (`make a1-gate-bench-bad`).
+`make signoff-a1` also runs stalls, back_to_back and training, which sign-off's
+A1 bench leaves out, on A1's synthesized and routed netlists with the kit's cell
+models before sign-off's run (`make a1-gate-bench`), and checks that all three
+fail on a copy of the routed netlist with `dec_valid` inverted
+(`make a1-gate-bench-bad`).
 
-The test command of this repository is `make ci`. On a clean clone of commit 947f1ce with an empty home folder, `.ci/run` passed all 19 steps with nothing listed as open, in 1,360 s of wall time (beside a whole sign-off run on the same machine), and rebuilt r54's DEF and A1's DEF equal to the byte to those that the sign-off runs read (sha256 9895ecfb and 71c42f4e). The RTL top, respin A1's RTL patch, the flow and CI have changed since then, for the two-lane derivative and A1's power term, and no whole run of `make ci` on the present tree is recorded.
+The test command of this repository is `make ci`. On a clean clone of commit 7d04ac0 with an empty home folder, `.ci/run` passed all 34 steps in 1,322 s of wall time, beside a whole sign-off run on the same machine, with the starting utilization listed as open (shown twice there, because the bad-input case of the floorplan check printed the listed line too, which commit 564a4fd stops). It rebuilt r54's DEF, A1's, the derivative's l2-r05 and its A1 equal to the byte to those in the working checkout that the sign-off runs read (sha256 9895ecfb, 5b63865f, 3a0e29de and 9f732d14). The commits after 7d04ac0 change records, documents, and the listed line of `make check-floorplan-bad`.
 
 ## Contents
 
@@ -413,6 +436,6 @@ The test command of this repository is `make ci`. On a clean clone of commit 947
 | `flow/` | layout stages and A1's ECO |
 | `formal/` | the proofs of release 1.2's RTL changes against release 1.1's |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of A0 and A1 at 108 MHz and at the 120 MHz grade, the locked limits, and `signoff/pending`, which lists no item |
+| `signoff/` | sign-off configurations of A0 and A1 at 108 MHz and at the 120 MHz grade, the locked limits, and `signoff/pending`, which lists the starting-utilization miss under the project's own key |
 | `runs/` | table of runs, their records, the power tables of release 1.1, sign-off excerpts and figures |
 | `scripts/` | own checks, the layout XOR and continuous integration |
